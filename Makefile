@@ -13,6 +13,8 @@ export FLOW_HOME PDK_ROOT
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+comma := ,
+
 # Sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
@@ -46,41 +48,53 @@ synth: $(SYNTH_NETLIST)
 
 # Continuous integration: the model, the function checks, the flow at full size to GDS, the project's own checks,
 # and the sign-off command's early and layout checks on the flow's result
+# The function checks run beside the flow, and the own, early and layout checks side by side on its result. Each
+# step prints its time, and the output of each step is printed whole when it ends. The layout checks take the most
+# jobs, because their twelve timing sessions and four slow-corner audits set the length of the whole.
 CI_JOBS ?= 8
+CI_LAYOUT_JOBS ?= 12
+CI_STEPS ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-model test-function test-flow test-checks test-early test-layout
+.PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout
 
-test: test-model test-function test-flow test-checks test-early test-layout
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_STEPS) --output-sync=target test-steps; \
+	status=$$?; \
+	echo "test: $$(( $$(date +%s) - start )) s in all"; \
+	exit $$status
+
+test-steps: test-model test-function test-flow test-checks test-early test-layout
 	@echo "test: every step passed or is listed in signoff/pending"
 
+# Run one step and print its time: $(call ci_step,NAME,COMMAND)
+ci_step = @start=$$(date +%s); echo "test: $(1) started"; $(2); status=$$?; \
+    echo "test: $(1) $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; \
+    exit $$status
+
 test-model:
-	@echo "test: reference model self-checks and cases"
-	python3 model/test_model.py
-	python3 model/hdc_model.py tests/cases
+	$(call ci_step,model,python3 model/test_model.py && python3 model/hdc_model.py tests/cases)
 
 test-function:
-	@echo "test: lock, design, bench, coverage and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	    -j $(CI_JOBS) --out $(CI_OUT)/function)
 
 test-flow:
-	@echo "test: synthesis and the layout flow at full size, to GDS"
-	$(MAKE) flow
+	$(call ci_step,flow,$(MAKE) --no-print-directory flow)
 
 test-checks: test-flow
-	@echo "test: the project's own checks, each with its bad case"
-	$(OWN_CHECKS_ENV) signoff/own_checks.sh $(OWN_CHECKS)
+	$(call ci_step,checks,$(OWN_CHECKS_ENV) signoff/own_checks.sh $(OWN_CHECKS))
 
 test-early: test-flow
-	@echo "test: early sign-off check on the placed layout"
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def --out $(CI_OUT)/early
+	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def --out $(CI_OUT)/early)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets,
 # router violations and negative slack fail here unless signoff/pending lists them.
+CI_LAYOUT_CHECKS := lock,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack
+
 test-layout: test-flow
-	@echo "test: sign-off layout and timing checks on the routed layout"
-	signoff run $(SIGNOFF_CONFIG) --only lock,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
-	    -j $(CI_JOBS) --out $(CI_OUT)/layout
+	$(call ci_step,layout,signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) --out $(CI_OUT)/layout)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
