@@ -40,9 +40,11 @@ FORCE:
 # Tool recipes and the layout flow
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
+-include flow/picture.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include views/views.mk
+-include doc/docs.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -210,6 +210,63 @@ The GDS is streamed by KLayout from the final DEF with the platform's layer map,
 with the standard cells kept as instances of the kit's layouts. The SRAM macros
 have no layout in the kit and stream as their LEF pins.
 
+Placement by unit
+-----------------
+
+.. image:: images/units.png
+   :alt: Final layout with the standard cells coloured by unit, the macros outlined and a legend
+
+The picture shows every standard cell of the final layout coloured by its unit,
+with the macros outlined and the fill and tap cells left out. It is drawn from
+the final DEF by ``flow/lib/unit_picture.py`` (Python with the KLayout module),
+and ``make unit-picture`` redraws it and copies it here.
+
+Registers keep their RTL instance path in the netlist (for example
+``u_layer1.g_pixel[0].g_channel[11].u_mac.drain[28]$_DFF_P_``), so they are
+sorted by that path. The logic between them has no such name, so each of its
+cells takes the unit that most of its neighbours have, over nets of at most 32
+cells, in waves that spread out from the registers. The buffers and delay cells
+that repair and the clock trees add, and the clock gates, are drawn grey
+whatever unit they serve. A layer's own control, operand and weight registers
+are counted with its MAC array. The macro input registers are counted with BIST,
+because the BIST collar holds them.
+
+======================== ========================================== =========
+Unit                     Instances                                  Cells
+======================== ========================================== =========
+Stream in                ``u_stream_in``                            1,214
+Input ring               ``u_in_ring``                              847
+Layer-1 ring             ``u_l1_ring``                              446
+Layer-2 ring             ``u_l2_ring``                              400
+Crossbars                ``u_layer*.u_crossbar``                    2,589
+Layer-1 MAC array        the rest of ``u_layer1``                   18,777
+Layer-2 MAC array        the rest of ``u_layer2``                   20,138
+Layer-3 MAC array        the rest of ``u_layer3``                   20,009
+Requantizers             ``u_layer*.u_requantizer``                 4,523
+Residual and output      ``u_residual_out``                         5,526
+Register ring            ``u_cfg_ring``                             2,019
+Scheduler and resets     ``u_scheduler``, ``u_*_reset``             4,160
+BIST                     ``u_mbist``, collars, BIST stage registers 10,760
+TAP                      ``u_tap``                                  237
+Buffers and clock tree   repair and tree buffers, clock gates       13,445
+Total                                                               105,090
+======================== ========================================== =========
+
+The stream enters at the west edge, where its input registers stand in a column
+along the pins, and the layer-1 MAC array fills the west end of the band. The
+layer-1 ring logic and the layer-2 crossbar lie between the first two weight
+macros, and the scheduler, the register ring and the requantizers of layers 2
+and 3 between the second and the third. The residual and output unit runs along
+the south side of the band, and BIST collars line both macro rows at the channel
+mouths.
+
+The layer-2 and layer-3 MAC arrays do not lie in the band between their rings.
+The placer put both in the open rows east of the macro rows, layer 2 to the
+north and layer 3 to the south. The layer-2 weight word therefore runs about
+110 um from the pins of its macro to the weight register. The output registers
+of the residual unit stand about 130 um from the ``m_axis_*`` pins. These paths
+meet timing in the routed results below.
+
 Results
 -------
 
@@ -265,6 +322,7 @@ You run the layout from the repository root:
    make flow             # every stage through the GDS
    make route-report     # routed timing at SS and FF in the functional and BIST modes
    make layout-picture   # redraws the routed picture
+   make unit-picture     # redraws the picture by unit from the final DEF
 
 Each stage saves a database and a DEF under ``build/hdc_engine``, and reruns
 only when its own inputs or an earlier stage change. The floorplan check

@@ -9,8 +9,8 @@ NPU. Its documents are these:
 * HDC engine interface: what you can observe at the ports, the registers and
   the TAP, and the outcome wherever requests meet.
 * HDC engine units: the interfaces between the units inside the engine.
-* HDC engine floorplan: the outline, macro and pin placement, blockages and
-  power grid in numbers.
+* HDC engine floorplan: the outline, macro and pin placement, blockages,
+  power grid and clock trees in numbers, and the placement of each unit.
 * HDC engine design review: the faults found in the plan, their fixes and the
   runs that cover them.
 * HDC engine integration notes: how the chip places and connects the eight
@@ -19,3 +19,8 @@ NPU. Its documents are these:
   file, and how to check and simulate them.
 * HDC engine verification: the testbench runs, the model, the netlist
   simulations and the project's own checks, with their results.
+* HDC engine release notes: the release, its hand-off views and how to build
+  them, and what is closed, open and not checked.
+
+You build them as HTML pages in ``build/doc`` with ``make docs``, which fails on
+any warning.
