@@ -11,6 +11,14 @@ SCAN_ENABLE = "scan_en"
 OFF_CHAIN = (r"u_tap\..*", r"u_clk_reset\..*", r"u_ring_reset\..*")
 FIRST_STAGE = re.compile(r"\.sample(\[\d+\])?(\$.*)?$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+RESET_DOMAINS = {"rst_n": "clk", "ring_rst_n": "ring_clk", "trst_n": "tck"}
+SETUP_FIELDS = {
+    "tap_write": ("register", "ir_code", "ir_length", "dr_length", "dr_in", "dr_out"),
+    "scan_enable": ("port", "shift", "capture"),
+    "shift": ("clocks", "pulse", "period_ns", "edge"),
+    "capture": ("clocks", "pulse", "period_ns", "edge"),
+    "reset": ("domain", "port", "hold", "path"),
+}
 PROBLEM_PRINT_LIMIT = 60
 
 problems = []
@@ -131,6 +139,7 @@ class Netlist:
 def read_chains(path):
     design = None
     declared = None
+    setup = []
     chains = []
     chain = None
     for number, line in enumerate(open(path), 1):
@@ -142,6 +151,8 @@ def read_chains(path):
             design = words[1]
         elif words[0] == "chains":
             declared = int(words[1])
+        elif words[0] == "setup" and chain is None and len(words) % 2 == 0:
+            setup.append({"item": words[1], "fields": dict(zip(words[2::2], words[3::2])), "where": where})
         elif words[0] == "chain":
             fields = dict(zip(words[2::2], words[3::2]))
             chain = {"index": int(words[1]), "fields": fields, "elements": [], "where": where}
@@ -155,7 +166,54 @@ def read_chains(path):
             chain = None
         else:
             raise ValueError(f"{where}: cannot read '{line.strip()}'")
-    return design, declared, chains
+    return design, declared, setup, chains
+
+
+# Hold the test setup lines to the netlist's ports and the chains' clocks
+def check_setup(netlist, setup, chain_clocks):
+    seen = {}
+    for line in setup:
+        item, fields, where = line["item"], line["fields"], line["where"]
+        if item not in SETUP_FIELDS:
+            fail(f"{where}: unknown setup item '{item}'")
+            continue
+        missing = [name for name in SETUP_FIELDS[item] if name not in fields]
+        if missing:
+            fail(f"{where}: setup {item} lacks {', '.join(missing)}")
+            continue
+        key = f"reset {fields['port']}" if item == "reset" else item
+        seen[key] = line
+        if item == "tap_write":
+            try:
+                values = [int(fields[name], 0) for name in ("ir_code", "ir_length", "dr_length", "dr_in", "dr_out")]
+            except ValueError:
+                fail(f"{where}: setup tap_write holds a value that is not a number")
+                continue
+            ir_code, ir_length, dr_length, dr_in, dr_out = values
+            if ir_code >= 1 << ir_length or dr_in >= 1 << dr_length or dr_out >= 1 << dr_length:
+                fail(f"{where}: setup tap_write holds a value wider than its register")
+        elif item == "scan_enable":
+            if fields["port"] != SCAN_ENABLE or fields["port"] not in netlist.inputs:
+                fail(f"{where}: setup scan_enable names {fields['port']}, not the input {SCAN_ENABLE}")
+            # Every SE is checked to follow scan_en without inversion, so shift must be at 1.
+            if (fields["shift"], fields["capture"]) != ("1", "0"):
+                fail(f"{where}: setup scan_enable gives shift {fields['shift']} and capture {fields['capture']}, "
+                     f"but every SE follows {SCAN_ENABLE} without inversion")
+        elif item in ("shift", "capture"):
+            clocks = set(fields["clocks"].split(","))
+            if clocks != chain_clocks or not clocks <= netlist.inputs:
+                fail(f"{where}: setup {item} pulses {fields['clocks']}, but the chains are clocked by "
+                     f"{','.join(sorted(chain_clocks))}")
+            if fields["edge"] != "rise":
+                fail(f"{where}: setup {item} gives edge {fields['edge']}, but the scan flops take the rising edge")
+        else:
+            port = fields["port"]
+            if RESET_DOMAINS.get(port) != fields["domain"] or port not in netlist.inputs:
+                fail(f"{where}: setup reset names {port} in domain {fields['domain']}, not a reset input of that domain")
+    for key in ("tap_write", "scan_enable", "shift", "capture") + tuple(f"reset {port}" for port in RESET_DOMAINS):
+        if key not in seen:
+            fail(f"the test setup has no '{key}' line")
+    log(f"test setup: {len(setup)} lines checked")
 
 
 def check_chain(netlist, chain, seen):
@@ -261,7 +319,7 @@ def main():
         log(f"reading {netlist_path}")
         netlist = Netlist(netlist_path)
         log(f"reading {chain_path}")
-        design, declared, chains = read_chains(chain_path)
+        design, declared, setup, chains = read_chains(chain_path)
     except (OSError, ValueError, IndexError) as error:
         log(f"FAIL cannot run: {error}")
         return 1
@@ -283,6 +341,13 @@ def main():
         lengths.append(length)
         lockup_total += lockups
         log(f"chain {chain['index']:2d}: {length:5d} flops, {lockups} lockup latches")
+
+    # Check the test setup, which the stitch stage's own record leaves out
+    chain_clocks = {element["clock"] for chain in chains for element in chain["elements"] if element["kind"] == "flop"}
+    if setup:
+        check_setup(netlist, setup, chain_clocks)
+    else:
+        log("test setup: none in this file")
 
     # Compare the lengths
     if lengths and min(lengths) > 0:

@@ -2,7 +2,7 @@
 
 # Scan chains of the stitched layout
 CHAINS_DB ?= $(FLOW_BUILD)/4_1_scan_stitch.odb
-CHAINS_FILE ?= $(FLOW_BUILD)/$(FLOW_BLOCK).scan_chains
+CHAINS_FILE ?= build/views/$(FLOW_BLOCK).scan_chains
 SCAN_NETLIST ?= build/scan/$(FLOW_BLOCK).stitched.v
 CHAINS_BAD := tests/cases/scan_bad
 
@@ -11,7 +11,7 @@ $(SCAN_NETLIST): $(CHAINS_DB) checks/write_netlist.tcl
 	NETLIST_DB=$(CHAINS_DB) NETLIST_VERILOG=$@ $(call pnr_run,checks/write_netlist.tcl,$(@D)/write_netlist.log)
 
 .PHONY: check-chains check-chains-bad chains-case
-check-chains: $(SCAN_NETLIST)
+check-chains: $(SCAN_NETLIST) $(CHAINS_FILE)
 	python3 checks/check_chains.py $(CHAINS_FILE) $(SCAN_NETLIST)
 
 # The bad case must fail on each of its faults.
@@ -24,7 +24,8 @@ check-chains-bad:
 	@grep "check_chains: FAIL" build/scan/check_chains_bad.log
 	@for fault in "0 lockup latches from" "between two clk flops" "ends on the synchronizer first stage" \
 	    "is also on chain" "is fed from" "but the path gives" "not by the clock of" "longer than the shortest" \
-	    "is on no chain" "does not follow scan_en" "scan_out\[11\] is fed from"; do \
+	    "is on no chain" "does not follow scan_en" "scan_out\[11\] is fed from" \
+	    "but every SE follows scan_en without inversion"; do \
 	    grep -q "$$fault" build/scan/check_chains_bad.log || { echo "check-chains-bad: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "check-chains-bad: the bad case failed on each of its faults, as it must"

@@ -17,6 +17,8 @@ NPU. Its documents are these:
   engines, and the hand-off views.
 * HDC engine scan chains: how the chains are built and balanced, the chain
   file, and how to check and simulate them.
+* HDC engine test access: the TAP instructions and registers, the BIST
+  sequence with its cycle counts, and the macro behind each FAIL bit.
 * HDC engine verification: the testbench runs, the model, the netlist
   simulations and the project's own checks, with their results.
 * HDC engine release notes: the release, its hand-off views and how to build

@@ -5,16 +5,18 @@ Every flop of ``clk`` and ``ring_clk`` lies on one of 16 scan chains, each
 running from ``scan_in[i]`` to ``scan_out[i]``. The flops are swapped for the
 kit's scan flops (SDFH) after the floorplan, and the chains are stitched by
 location in their own layout stage, ``4_1_scan_stitch``, between global and
-detailed placement. The stage writes the scan-chain definition of the hand-off,
-which the chain check and the shift simulation then test against the netlist.
+detailed placement. The scan-chain definition of the hand-off is traced from
+the final layout, so it always describes the chains as routed, and the chain
+check and the shift simulation test it against the routed netlist.
 
 Building the chains
 -------------------
 
 The stitch stage reads ``4_global_place.odb`` from the layout build folder and
-writes ``4_1_scan_stitch.odb`` (with its DEF), ``hdc_engine.scan_chains`` and
-``hdc_engine.scan_chains.def`` into the same folder. It takes the scan clocks
-and the name of the tie net from the block settings of the scan swap.
+writes ``4_1_scan_stitch.odb`` (with its DEF) into the same folder, with
+``hdc_engine.scan_chains`` and ``hdc_engine.scan_chains.def`` as its record of
+the chains it stitched. It takes the scan clocks and the name of the tie net
+from the block settings of the scan swap.
 
 The chains are built in four steps:
 
@@ -88,23 +90,37 @@ Flops                Count Clock        Registers
 Chain file
 ----------
 
-``hdc_engine.scan_chains`` is plain text. Lines that begin with ``#`` are
-comments, and its first line names the script that wrote it. Instance names are
-the netlist's hierarchical names without escapes.
+The scan-chain definition ``hdc_engine.scan_chains`` is built with the other
+hand-off views by ``make views``. The script ``views/scan_chains.tcl`` opens
+the final database and follows every SI and every lockup latch D pin back
+through buffers and inverters to the pin or port that drives it. It then walks
+each chain from ``scan_in[i]`` to the gate in front of ``scan_out[i]``. It
+stops with an error if an element is fed twice, a chain misses its scan output
+gate, a clock does not come from ``clk`` or ``ring_clk`` on its rising edge, or
+a scan flop or latch lies on no chain. The file therefore shows the chains
+exactly as the layout connects them, repair and hold buffers included.
 
-============================================ ========================================================
-Line                                         Meaning
-============================================ ========================================================
-``design NAME``                              Top module
-``chains N``                                 Number of chains
-``chain I length L lockups K scan_in PORT``  Start of chain I: L flops, K lockup latches, its ports,
-``scan_out PORT out_polarity O``             and O = 1 where ``scan_out`` shows each bit inverted
-``flop P INSTANCE CLOCK POLARITY``           The flop at position P (1 next to ``scan_in``), its clock
-                                             and its polarity
-``lockup INSTANCE CLOCK``                    A lockup latch between the flops above and below it,
-                                             and the clock on its clock pin
-``end``                                      End of the chain
-============================================ ========================================================
+The file is plain text with one item a line and its words separated by spaces.
+Lines that begin with ``#`` are comments, and the first line names the script
+and the database. Instance names are those of the routed netlist, without
+escapes. The file holds a header, the test setup and then the 16 chains.
+
+================================================ ===============================================
+Line                                             Meaning
+================================================ ===============================================
+``design NAME``                                  Top module
+``chains N``                                     Number of chains
+``setup ITEM NAME VALUE ...``                    One item of the test setup, with its fields as
+                                                 name and value pairs
+``chain I length L lockups K scan_in PORT``      Start of chain I: L flops, K lockup latches,
+``scan_out PORT out_polarity O``                 its ports, and O = 1 where ``scan_out`` shows
+                                                 each bit inverted
+``flop P INSTANCE CLOCK POLARITY``               The flop at position P (1 next to ``scan_in``),
+                                                 its clock domain and its polarity
+``lockup INSTANCE CLOCK``                        A lockup latch between the flops above and
+                                                 below it, open while CLOCK is low
+``end``                                          End of the chain
+================================================ ===============================================
 
 The elements are listed in shift order, from ``scan_in`` to ``scan_out``. The
 chain header is one line in the file. For example::
@@ -114,9 +130,55 @@ chain header is one line in the file. For example::
    lockup scan_lockup_6_0 clk
    flop 1202 u_cfg_ring.u_answer_sync.sample[0]$_DFF_P_ ring_clk 1
 
-``hdc_engine.scan_chains.def`` holds the same chains as a DEF SCANCHAINS
-section, one partition a chain, with each flop as ``( IN SI ) ( OUT QN )`` and
-each lockup latch as ``( IN D ) ( OUT Q )``.
+Test setup
+~~~~~~~~~~
+
+The setup lines give the conditions under which the chains shift and capture
+as listed. Their values come from the HDC engine interface (TAP and Test mode)
+and from the scan constraints. The file holds these seven::
+
+   setup tap_write register SCAN_CFG ir_code 0xA ir_length 4 dr_length 2 dr_in 0x1 dr_out 0x1
+   setup scan_enable port scan_en shift 1 capture 0
+   setup shift clocks clk,ring_clk pulse together period_ns 10 edge rise
+   setup capture clocks clk,ring_clk pulse one_at_a_time period_ns 10 edge rise
+   setup reset domain clk port rst_n hold 1 path direct
+   setup reset domain ring_clk port ring_rst_n hold 1 path direct
+   setup reset domain tck port trst_n hold 1 path async
+
+=============== ===============================================================
+Item            Meaning
+=============== ===============================================================
+``tap_write``   Before scan, from Run-Test/Idle, load ``ir_code`` into the
+                instruction register of ``ir_length`` bits, then write
+                ``dr_in`` in a DR scan of ``dr_length`` bits. A second DR scan
+                must read ``dr_out``, which is TEST_MODE set and REFUSED clear.
+                The engine must be idle, or the write is refused. Write 0x0 the
+                same way after scan.
+``scan_enable`` ``scan_en`` is active high, at ``shift`` throughout shift and at
+                ``capture`` in capture. Every ``scan_out`` is held at 0 while
+                ``scan_en`` is 0.
+``shift``       In shift, ``clk`` and ``ring_clk`` come from one tester source
+                and pulse together every ``period_ns``. Every scan flop takes
+                its bit on the rising edge.
+``capture``     In capture, pulse ``clk`` or ``ring_clk`` alone, never both,
+                because their crossings stay asynchronous.
+``reset``       The reset pin of each domain is held at ``hold`` in shift and
+                capture. In test mode ``rst_n`` and ``ring_rst_n`` bypass their
+                synchronizers (``path direct``), so a 0 at a capture edge loads
+                the reset state of that domain. ``trst_n`` resets the TAP at
+                once (``path async``) and clears TEST_MODE, which ends test mode.
+=============== ===============================================================
+
+``tck`` may run or stop during scan. Five TMS-high cycles keep SCAN_CFG, so
+TEST_MODE stays set through them. Scan shift also writes shift data into the
+memories, whose clock gates open while ``scan_en`` is high, so the weights must
+be loaded again after scan.
+
+The stitch stage's own ``hdc_engine.scan_chains`` in the layout build folder has
+the same format without the setup lines. ``hdc_engine.scan_chains.def`` holds
+the stitched chains as a DEF SCANCHAINS section, one partition a chain, with
+each flop as ``( IN SI ) ( OUT QN )`` and each lockup latch as
+``( IN D ) ( OUT Q )``.
 
 Chain check
 -----------
@@ -137,6 +199,10 @@ following hold:
   flops and none elsewhere. Each is a latch open while its clock is low, on
   the clock of the flop before it.
 * No chain ends on a synchronizer first stage.
+* Where the file has setup lines, each names an input of the netlist, the
+  shift and capture clocks are those of the chains, ``scan_en`` is 1 in shift
+  and 0 in capture, and every item of the setup is there. A file without setup
+  lines, such as the stitch stage's record, is reported as such.
 
 You run it on the stitched layout with::
 
@@ -145,15 +211,16 @@ You run it on the stitched layout with::
 This writes the netlist of ``4_1_scan_stitch.odb`` into ``build/scan`` and
 checks it. For another stage, give ``CHAINS_DB`` and ``SCAN_NETLIST``. The
 check follows paths through the buffers that repair inserts, so it serves the
-routed netlist too.
+routed netlist too. For the hand-off, give ``CHAINS_FILE`` as the views' chain
+file and ``SCAN_NETLIST`` as the routed netlist.
 
 The bad case in ``tests/cases/scan_bad`` is a small netlist and chain file,
 both written by ``make_case.py`` in that folder. It holds one fault of each
 kind: a clock change without a latch, a latch between two ``clk`` flops, a
 latch on the wrong clock, a chain ending on a first stage, a flop on two
 chains, two flops listed out of order, a wrong polarity, an SE tied low, a
-``scan_out`` still tied, a flop on no chain and a chain 33% longer than the
-others. ``make check-chains-bad`` runs the check on it and passes only if the
+``scan_out`` still tied, a flop on no chain, a chain 33% longer than the
+others and a setup that makes ``scan_en`` active low. ``make check-chains-bad`` runs the check on it and passes only if the
 check fails on every one of these faults. ``make chains-case`` writes the case
 again.
 
@@ -168,11 +235,14 @@ in for the macros.
 
 The testbench does the following:
 
-#. It reads each chain's length and output polarity from the chain file.
-#. It resets all three domains, then writes SCAN_CFG with TEST_MODE set through
-   the TAP and reads it back, expecting TEST_MODE set and REFUSED clear.
-#. It raises ``scan_en`` and drives ``clk`` and ``ring_clk`` from one source at
-   10 ns. Each chain takes its own pattern, a walking one every *i* + 5 bits for
+#. It reads the test setup and each chain's length and output polarity from
+   the chain file. It stops if a setup item is missing or asks for something
+   it cannot drive.
+#. It resets all three domains and holds each reset pin at its setup value.
+   It then makes the setup's TAP write and reads the register back, expecting
+   the setup's value (TEST_MODE set and REFUSED clear).
+#. It sets ``scan_en`` to its shift value and drives ``clk`` and ``ring_clk``
+   from one source at the setup's period. Each chain takes its own pattern, a walking one every *i* + 5 bits for
    chain *i* over a pseudo-random background, as long as the longest chain plus
    64 bits, so that every flop holds a pattern bit at some point.
 #. At each falling edge it drives the next bit and compares every
@@ -184,11 +254,15 @@ You run it with::
 
    make scan-sim
 
-For the routed netlist, give ``SCAN_NETLIST`` and, if it lies elsewhere,
-``SCAN_CHAINS``. The simulation checks lengths and polarities only, so run the
-chain check on the same netlist as well. ``make scan-sim-broken`` swaps the SI
-connections of the second and third flops of chain 0 in a copy of the netlist,
-and passes only if the simulation then fails.
+It reads the views' chain file, ``build/views/hdc_engine.scan_chains``, and
+builds it from the final database if it is missing or older. The netlist
+defaults to the stitched one. For the routed netlist, give ``SCAN_NETLIST``, as
+the sign-off run does. The simulation checks lengths and polarities only, so
+run the chain check on the same netlist as well. ``make scan-sim-broken`` runs
+two faulty cases, and passes only if the simulation fails on both. The first
+swaps the SI connections of the second and third flops of chain 0 in a copy of
+the netlist. The second gives the chain file's TAP write the BYPASS code, so
+that test mode is never set.
 
 While ``scan_en`` is high the macros' clock gates are open and their inputs
 carry shift data, so each macro model reports one read of a word that was never
@@ -226,12 +300,21 @@ Stitch stage                              16 chains of 1,259 to 1,260 flops (0.0
                                           3 lockup latches, 4 s
 Chain check, stitched netlist             Pass, 3 s with the netlist written
 Chain check, repaired netlist             Pass
-Chain check, bad case                     Fails on each of its 11 faults
+Chain check, bad case                     Fails on each of its 12 faults
 Shift simulation, stitched netlist        Pass, 21,184 bits over 2,584 cycles, 4 s
 Shift simulation, repaired netlist        Pass
 Shift simulation, one connection swapped  Fails, 653 of 21,184 bits wrong
+Chain file traced from the final database 16 chains, the same flops, order and polarities
+                                          as stitched, 3 lockup latches, under 1 s
+Chain check, routed netlist               Pass with the views' file, 7 setup lines
+                                          checked
+Shift simulation, routed netlist          Pass with the views' file, 21,184 bits over
+                                          2,584 cycles, 4 s
+Shift simulation, BYPASS in the setup     Fails, SCAN_CFG reads 0x2, expected 0x1
+Capture X check, routed netlist           Pass with the views' file, no captured value
+                                          unknown
 ========================================= ============================================
 
-The chain check and the shift simulation also pass on the routed netlist, and
-``make test`` runs both there. Shift hold at the fast corner and the scan
+``make test`` runs the chain check and the shift simulation on the routed
+netlist. Shift hold at the fast corner and the scan
 capture mode are timed by sign-off, not here.

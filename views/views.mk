@@ -3,7 +3,6 @@
 VIEWS_DIR := build/views
 VIEWS_DB ?= $(FLOW_BUILD)/11_final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/$(FLOW_BLOCK).final.gds
-VIEWS_SCAN_CHAINS ?= $(FLOW_BUILD)/$(FLOW_BLOCK).scan_chains
 VIEWS_THREADS := 2
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func bist scan_shift scan_capture
@@ -41,12 +40,11 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The scan stitch stage writes the chain file, which the final database follows.
-$(VIEWS_SCAN_CHAINS): $(VIEWS_DB)
-
-$(VIEWS_DIR)/$(TOP).scan_chains: $(VIEWS_SCAN_CHAINS)
-	@mkdir -p $(@D)
-	cp $< $@
+# Scan chains traced through the final layout's connections
+$(VIEWS_DIR)/$(TOP).scan_chains: $(VIEWS_DB) $(VIEWS_SCRIPTS) views/scan_chains.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: scan chains traced from $(VIEWS_DB)"
+	$(VIEWS_ENV) $(call pnr_run,views/scan_chains.tcl,$(VIEWS_DIR)/logs/scan_chains.log,$(VIEWS_THREADS))
 
 $(VIEWS_DIR)/$(TOP)_interface.rst: doc/interface.rst
 	@mkdir -p $(@D)
