@@ -115,7 +115,7 @@ netsim-bad: $(NETSIM_CELLS) $(NETSIM_BAD)/fail_bit.v $(NETSIM_BAD)/undriven.v
 # The macro models report a read of a word never written, which the random shift data makes on purpose, so that
 # message alone is let through here. Every other error fails the run.
 NETSIM_SCAN_NETLIST ?= $(EQ_LAST)
-NETSIM_CHAINS ?= $(EQ_LAYOUT_DIR)/$(TOP).scan_chains
+NETSIM_CHAINS ?= build/views/$(TOP).scan_chains
 NETSIM_LOAD_READS := macro read of an unwritten word
 
 netsim_capture = start=$$(date +%s.%N); \
@@ -132,7 +132,7 @@ netsim_capture = start=$$(date +%s.%N); \
 
 .PHONY: netsim-capture netsim-capture-bad netsim-scan-netlist
 
-netsim-scan-netlist: $(filter $(EQ_DIR)/%,$(NETSIM_SCAN_NETLIST))
+netsim-scan-netlist: $(filter $(EQ_DIR)/%,$(NETSIM_SCAN_NETLIST)) $(NETSIM_CHAINS)
 	@test -f $(NETSIM_SCAN_NETLIST) || { echo "netsim: no stitched netlist at $(NETSIM_SCAN_NETLIST)"; exit 1; }
 	@test -f $(NETSIM_CHAINS) || { echo "netsim: no chain file at $(NETSIM_CHAINS)"; exit 1; }
 
