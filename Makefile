@@ -44,6 +44,7 @@ include $(sort $(wildcard tools/*.mk))
 -include checks/checks.mk
 -include checks/figures.mk
 -include views/views.mk
+-include views/row.mk
 -include doc/docs.mk
 
 synth: $(SYNTH_NETLIST)

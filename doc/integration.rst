@@ -2,37 +2,163 @@ HDC engine integration notes
 ============================
 
 The NPU places eight HDC engines in a row from west to east. All eight are the
-same hard block, with the same views and no straps, so you can place one
-abstract eight times and abut neighbours directly. The behaviour at the ports
-is given in the HDC engine interface and the budgets in the HDC engine
-specification (Timing budgets).
+same hard block, with the same views and no straps, so you place one abstract
+eight times at a fixed pitch. The behaviour at the ports is given in the HDC
+engine interface and the budgets in the HDC engine specification (Timing
+budgets). Figures on this page were measured on the layout of the whole sign-off
+run signoff-3 and name that run. ``make engine-row`` and ``make clock-latency``
+measure them again on the final layout, the latter on the parasitics of the last
+whole sign-off run.
 
-Abutment and the register ring
-------------------------------
+Engine row
+----------
 
-``ring_in_*`` leaves the block at the west end of the south edge and
-``ring_out_*`` at its east end. When two engines abut, the ring output of one
-lies next to the ring input of its east neighbour, and a short wire joins them.
-Each engine adds one register stage, so a word needs eight ``ring_clk`` cycles
-to pass the row. Engines are addressed by hop count in the frame header, not by
-ID straps. A unicast frame with HOPS = 0 is carried out by the first engine on
-the ring and one with HOPS = n by the engine n places further on. A broadcast
-write reaches all of them. Read data
-travels on downstream in the frame, so the ring output of the last engine must
-return to the host.
+The die is 295.326 um wide and 196.83 um tall. The VDD and VSS bumps alternate
+on a 50 um grid that starts 25 um from the lower-left corner of the die, so the
+bumps of one rail repeat every 100 um along a row. An engine keeps its rails
+under the chip's bumps of the same rail only if it moves by a multiple of
+100 um, and 300 um is the smallest such pitch that holds the die.
 
-The ring ports hold 2.0 ns of the 4 ns period on each side, so the two halves of
-an abutted path fill the whole cycle. The ``ring_clk`` skew between neighbours
-and the abutment wire must fit within the slack that the port timing model
-reports on these ports.
+================================ ==========================================
+Quantity                         Value
+================================ ==========================================
+Engine pitch                     300 um
+Gap between neighbours           4.674 um
+Row length, eight engines        2,395.326 um
+First bump of each engine        VDD, 25 um east and north of its origin
+Bumps in each engine             24, 12 of each rail
+================================ ==========================================
 
-Streams, clocks and resets
---------------------------
+Place engine 0 with its lower-left corner 25 um west and 25 um south of a chip
+VDD bump, and engine *n* at 300 *n* um east of it. Every engine then sees the
+same bump pattern. The gap holds no part of either engine and can carry your
+own wiring on any layer.
 
-The input stream (``s_axis_*``) is on the west edge and faces the fusion front
-end. The output stream (``m_axis_*``) is on the east edge. ``clk`` and ``rst_n``
-enter at the centre of the south edge. ``clk``, ``ring_clk`` and ``tck`` are
-asynchronous to each other, and the three resets may be asserted in any order.
+Power grid
+----------
+
+The block connects to the chip grid on M8 and M9, which carry power only. A
+pair of M8 straps and a pair of M9 straps is centred on every bump row and
+column, at a strap pitch of 6.25 um, so both rails run under every bump. The
+strap pitch divides 300 um, so the straps of neighbouring engines stay on one
+grid. Keep the chip's bumps over the block on the 50 um grid so that each bump
+lands on straps of its own rail, and route no signal over the block on M8 or M9.
+
+M7 reserve
+----------
+
+A third of the M7 tracks over the block is left free for the NPU fabric that
+crosses the engine row from north to south. The free tracks lie in eight
+vertical bands over the full die height. The LEF abstract leaves the bands open
+and obstructs M7 everywhere else over the block. Route the fabric in the bands
+and in the gaps between engines only.
+
+====== ==================== ================
+Band   x from origin (um)   Tracks
+====== ==================== ================
+0      12.272 to 24.624     193
+1      49.136 to 61.488     193
+2      86.064 to 98.416     193
+3      122.992 to 135.344   193
+4      159.920 to 172.272   193
+5      196.848 to 209.200   193
+6      233.776 to 246.128   193
+7      270.640 to 282.992   193
+====== ==================== ================
+
+Each band is 12.352 um wide. In engine *n* the bands lie 300 *n* um further east,
+so they repeat at the engine pitch. Within an engine the bands are 36.864 or
+36.928 um apart, and from band 7 of one engine to band 0 of its east neighbour
+the distance is 41.632 um. The 4.674 um gap adds about 73 free M7 tracks between
+each pair of engines.
+
+The M7 track pitch is 0.064 um, and 300 um is 4,687.5 tracks. The M7 tracks of
+every second engine are therefore shifted by half a track (0.032 um) against
+those of engine 0. The band edges lie halfway between the engine's own tracks,
+and a band's tracks are at its west edge plus 0.032 um plus whole track pitches.
+Route the fabric over each engine on that engine's own tracks, or shift your M7
+grid by 0.032 um over the odd engines, because a track on a band edge cannot be
+used. The M5 pins and the M9 straps are on grids that 300 um divides.
+
+Register ring and TAP
+---------------------
+
+``ring_in_*`` leaves the block near the west end of the south edge and
+``ring_out_*`` near its east end. Connect ``ring_out_*`` of engine *n* bit for bit
+to ``ring_in_*`` of engine *n* + 1, and ``tdo`` of engine *n* to ``tdi`` of engine
+*n* + 1. ``ring_in_*`` of engine 0 comes from the host, and the ring output of
+engine 7 must return to the host, because read data travels downstream in the
+frame. Each engine adds one register stage, so a word needs eight ``ring_clk``
+cycles to pass the row. Engines are addressed by hop count in the frame header,
+not by ID straps. A unicast frame with HOPS = 0 is carried out by the first
+engine on the ring and one with HOPS = n by the engine n places further on. A
+broadcast write reaches all of them.
+
+Every pin of the ring and the TAP is on M5 at the south edge (y = 0), 0.024 um
+wide.
+
+========================================== ==========================
+Pins                                       x from origin (um)
+========================================== ==========================
+``ring_rst_n``                             55.692
+``ring_in_valid``, ``ring_in_header``      55.788, 55.884
+``ring_in_data[31:0]``                     55.980 to 58.956
+``ring_clk``                               59.052
+``trst_n``, ``tms``, ``tdo``               82.284, 82.380, 82.476
+``tdi``, ``tck``                           82.572, 82.668
+``ring_out_data[31:0]``                    236.268 to 239.244
+``ring_out_header``, ``ring_out_valid``    239.340, 239.436
+========================================== ==========================
+
+At the 300 um pitch the ring wires from one engine to the next are 116.4 to
+122.7 um long and the TDO wire is 300.1 um long. The abstract obstructs every
+layer over the block outside the M7 bands, so these wires run south of the row.
+On M4 a ring wire has about 23 fF and 2.5 kOhm and the TDO wire about 57 fF and
+6.1 kOhm, against the 8 fF load at which the block's outputs were timed. Buffer
+the TDO wire. A trial at SS with 57 fF lumped at ``tdo`` gave a slew of 444 ps
+at the pin, over the kit's 320 ps limit. The same trial with 23 fF at the ring
+outputs added 40 ps to their clock-to-output time, with a slew of 173 ps.
+
+The table gives the block's own timing at these ports, in ps. Output times count
+from the launching clock edge and input times from the capturing edge, both at
+the clock source before the driving cell of the constraints (see the driver
+column under Clock latency). ``tdo`` is launched on the falling edge of ``tck``
+and the other ports on the rising edge. The figures are nominal, with no OCV
+derate and no uncertainty.
+
+=================================== ======= ======= =======
+Port timing (signoff-3)             SS      TT      FF
+=================================== ======= ======= =======
+``ring_out_*`` clock to output, max 594.3   418.0   318.2
+``ring_out_*`` clock to output, min 426.0   312.6   247.0
+``ring_in_*`` setup                 365.1   256.7   196.3
+``ring_in_*`` hold                  44.5    42.5    41.5
+``tdo`` clock to output, max        333.6   234.4   179.4
+``tdo`` clock to output, min        308.8   222.4   173.1
+``tdi`` setup                       57.9    40.4    29.9
+``tdi`` hold                        57.7    43.0    36.5
+``tms`` setup                       102.9   66.6    43.4
+``tms`` hold                        55.6    43.5    38.5
+=================================== ======= ======= =======
+
+The constraints give each side of the ring 2.0 ns of the 4 ns ``ring_clk``
+period, which alone leaves no time for the wire between engines. The routed
+block needs much less, and what is left from one engine's output register to its
+neighbour's input register is the period less the 21 ps setup uncertainty, the
+clock-to-output time and the setup time. The wire delay and the ``ring_clk`` skew
+between the two ports must fit in it. For hold, the skew by which the east
+neighbour's clock may arrive later is the minimum clock-to-output time less the
+hold time and the 8 ps hold uncertainty. ``tdo`` changes on the falling edge and
+``tdi`` is sampled on the rising edge, so the TDO wire has half a ``tck`` period
+less the block's times, and its hold margin is about half a period.
+
+=========================================== ======== ======== ========
+Margin between neighbours, ps               SS       TT       FF
+=========================================== ======== ======== ========
+Ring setup, for wire delay and skew         3,019.6  3,304.3  3,464.5
+Ring hold, for late clock at the neighbour  373.5    262.1    197.5
+TDO to TDI setup, for wire delay and skew   9,587.5  9,704.2  9,769.7
+=========================================== ======== ======== ========
 
 TAP chain
 ---------
@@ -55,6 +181,81 @@ BYPASS       0xF    1 bit
 All engines return the same IDCODE, so you tell them apart by their position
 in the chain. ``tdo`` changes on the falling edge of ``tck``.
 
+Streams, clocks and resets
+--------------------------
+
+The input stream (``s_axis_*``) is on the west edge and faces the fusion front
+end. The output stream (``m_axis_*``) is on the east edge. ``clk`` and ``rst_n``
+enter at the centre of the south edge. ``clk``, ``ring_clk`` and ``tck`` are
+asynchronous to each other, and the three resets may be asserted in any order.
+
+Clock latency
+-------------
+
+Each clock has its own tree inside the block, so you balance the chip's trees
+to the clock ports with the insertion delays below. Latency is measured from
+the clock source to the clock pin of every register and macro, on the edge that
+clocks it, in the functional mode without OCV derates. The constraints put a
+driving cell (BUFx4_ASAP7_75t_R) before each clock port, and its delay, given as
+the driver, is inside every latency. Subtract it where your own timing counts the
+delay to the port. Port registers are those that capture an input or launch an
+output of the clock's interface, which are the streams for ``clk`` (419
+registers), the ring for ``ring_clk`` (389) and ``tms``, ``tdi`` and ``tdo``
+for ``tck`` (10).
+
+====== ============ ======= ======= ======= ======= ========= ========= ======
+Corner Clock        Driver  Min     Mean    Max     Ports min Ports max Skew
+====== ============ ======= ======= ======= ======= ========= ========= ======
+SS     ``clk``      22.7    259.0   289.4   308.5   277.5     298.7     21.3
+SS     ``ring_clk`` 19.4    183.1   189.9   196.6   183.1     196.6     13.5
+SS     ``tck``      22.0    147.6   152.5   159.4   147.6     159.4     11.8
+TT     ``clk``      14.1    189.6   215.4   232.6   203.7     223.4     19.6
+TT     ``ring_clk`` 11.9    138.0   143.3   148.5   138.0     148.5     10.5
+TT     ``tck``      13.7    108.9   112.2   115.5   108.9     115.5     6.6
+FF     ``clk``      9.7     150.9   174.8   191.3   162.0     183.1     21.1
+FF     ``ring_clk`` 8.2     113.5   118.0   122.2   113.5     122.2     8.7
+FF     ``tck``      9.4     87.4    90.1    92.8    87.4      92.4      5.0
+====== ============ ======= ======= ======= ======= ========= ========= ======
+
+All figures are in ps and come from signoff-3. Min is the earliest and max the
+latest arrival over all clock pins, and mean is the average of their midpoints.
+The skew is that of the port registers. The minimum of ``clk`` lies at the
+macro clock pins, which are tapped early on purpose (see the HDC engine
+floorplan, Clock trees). Their load comes from the macros' typical-only views,
+so that figure is an estimate. The ``tdo`` register runs on the falling edge of
+``tck`` and is measured from that edge.
+
+The port budgets of the constraints count from the mean register arrival of
+each clock. Because all eight engines are the same, their insertion delays are
+equal, and the skew between engines is what your trees give at the ports.
+
+IR drop
+-------
+
+The block's static IR drop is computed with each bump as an ideal source. The
+drop in the chip grid, bumps and package adds to it, because the two are in
+series, so the limit of 3% per rail at 1.25 times the higher workload power is
+shared out between the levels. BIST is the higher workload. Static drop scales
+with current, so the block's share is its measured drop times 1.25.
+
+================================================ ===================
+Quantity                                         Value
+================================================ ===================
+Block power, BIST workload (signoff-3)           161.6 mW
+Block drop at that power, worst rail             9.55 mV (1.36%)
+Block power at 1.25 times                        202.0 mW
+Block drop at 1.25 times                         11.94 mV (1.71%)
+Limit per rail at 0.70 V                         21.0 mV (3%)
+Left for chip grid, bumps and package, per rail  9.06 mV (1.29%)
+Current of one engine at 1.25 times              289 mA
+Current of the row of eight at 1.25 times        2.31 A
+================================================ ===================
+
+You must hold the drop from the package to each engine's bumps to 1.29% of the
+supply on each rail at the row's current. Each engine draws only through its own
+24 bumps, but the package and the chip grid above the row carry the current of
+all eight.
+
 Scan
 ----
 
@@ -72,8 +273,8 @@ Hand-off views
 =========================== ===================================================
 View                        Contents
 =========================== ===================================================
-GDS                         Layout of the cells and wires; the kit's macros have
-                            no layout and appear as their LEF pins
+GDS                         Layout of the cells and wires, with the kit's macros
+                            as their LEF pins, since they have no layout
 LEF                         Abstract with pins and routing blockages
 Liberty                     Port timing model, one file per corner
 Netlist                     Verilog of the routed block with scan inserted
@@ -84,29 +285,10 @@ Scan-chain definition       Order and length of the 16 chains
 TAP and BIST description    TAP instructions and the BIST registers for chip test
 =========================== ===================================================
 
-Power grid
-----------
+Remaking the figures
+--------------------
 
-The block connects to the chip grid on M8 and M9, which carry power only. Its
-M8 and M9 meshes lie under a 50 um bump grid on which VDD and VSS bumps
-alternate, starting 25 um from the lower-left corner of the die. The bumps of
-one rail therefore stand 100 um apart along a row. Keep the chip's bumps over
-the block on that grid so that each bump lands on a strap of the same rail.
-
-M7 reserve
-----------
-
-A third of the M7 tracks over the block is left free for the NPU fabric that
-crosses the engine row. The free tracks lie in evenly spread vertical bands,
-whose positions are given in the HDC engine floorplan. Route the fabric in
-those bands only, and route no signal over the block on M8 or M9.
-
-IR drop
--------
-
-The block's static IR drop is computed with each bump as an ideal source. The
-drop in the chip grid, bumps and package adds to it, because the two are in
-series, so the chip's IR limit is shared out between the levels. The block is
-signed off at 3% per rail at 1.25 times the higher of its functional and BIST
-power. You must hold the top's drop to the part of the chip's limit that
-is left after the block's share.
+After a new layout, ``make engine-row`` writes the pitch, the pin positions, the
+wire lengths, the M7 bands and the track shifts. After a new whole sign-off run,
+``make clock-latency`` writes the latency and port timing tables of each corner.
+The IR share follows from the power and drop of that run.
