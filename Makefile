@@ -56,10 +56,10 @@ synth: $(SYNTH_NETLIST)
 # jobs, because their twelve timing sessions and four slow-corner audits set the length of the whole.
 CI_JOBS ?= 8
 CI_LAYOUT_JOBS ?= 12
-CI_STEPS ?= 4
+CI_STEPS ?= 5
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout
+.PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing
 
 test:
 	@start=$$(date +%s); \
@@ -68,7 +68,7 @@ test:
 	echo "test: $$(( $$(date +%s) - start )) s in all"; \
 	exit $$status
 
-test-steps: test-model test-function test-flow test-checks test-early test-layout
+test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -93,11 +93,16 @@ test-early: test-flow
 	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def --out $(CI_OUT)/early)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets,
-# router violations and negative slack fail here unless signoff/pending lists them.
-CI_LAYOUT_CHECKS := lock,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack
+# router violations and negative slack fail here unless signoff/pending lists them. The routing check runs in a
+# sign-off run of its own, because its tiles would otherwise wait behind the timing audits for job slots.
+CI_LAYOUT_CHECKS := lock,sdc,constrained,exceptions,placement,macros,grid,antenna,slack
+CI_ROUTING_JOBS ?= 4
 
 test-layout: test-flow
 	$(call ci_step,layout,signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) --out $(CI_OUT)/layout)
+
+test-routing: test-flow
+	$(call ci_step,routing,signoff run $(SIGNOFF_CONFIG) --only routing -j $(CI_ROUTING_JOBS) --out $(CI_OUT)/routing)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
