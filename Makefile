@@ -125,6 +125,8 @@ SIGNOFF_DIR ?= build/signoff
 OWN_CHECKS := bump-sources-check bump-sources-check-bad check-floorplan check-floorplan-bad check-chains \
     check-chains-bad scan-sim scan-sim-broken netsim netsim-bad netsim-capture netsim-capture-bad eq eq-bad \
     check-hold-area check-slvt-share check-figures-bad bench-p1 bench-p3
+# The whole run also reads back the hand-off views, which CI does not build.
+SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 # The own checks judge the final layout and its netlist, where their defaults take an earlier stage.
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks FIGURES_LAYOUT=$(FLOW_BUILD)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(FLOW_BUILD)/$(FLOW_BLOCK).final.v
@@ -138,7 +140,7 @@ signoff: $(SYNTH_NETLIST) $(VIEWS_GDS) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
 	    --out $(SIGNOFF_DIR)/$(TOP).workload || failed=1; \
 	echo "signoff: the project's own checks"; \
-	$(OWN_CHECKS_ENV) signoff/own_checks.sh $(OWN_CHECKS) || failed=1; \
+	$(OWN_CHECKS_ENV) signoff/own_checks.sh $(SIGNOFF_OWN_CHECKS) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed or is listed in signoff/pending"
 

@@ -285,6 +285,41 @@ Scan-chain definition       Order and length of the 16 chains
 TAP and BIST description    TAP instructions and the BIST registers for chip test
 =========================== ===================================================
 
+Timing models
+-------------
+
+The Liberty models give each port's arcs and checks at nominal delay. Apply the
+block's 5% early and late derate to every engine instance at the top, for
+example with a global derate. Without it, clock-to-output times are about 5%
+optimistic (up to 29 ps at SS), and so is output hold. One arc cannot be safe
+for setup and hold at once, so the derate is left to the top, and the models'
+header comment says so. The models are written in the functional mode, so they
+hold no test-mode timing of ``rst_n`` and ``ring_rst_n``.
+
+``make views-check`` times the routed block and each model, placed in a wrapper
+under the block's port constraints and derates, and compares them port by port.
+It fails where a model is more than 2.0 ps more optimistic than the block,
+because the model lumps each port's load where the block's port drives a wire
+first. On the final layout of signoff-3 the largest differences were as follows,
+in ps, where a positive figure means that the model is the more optimistic.
+
+=================================== ======= ======= =======
+Port and check                      SS      TT      FF
+=================================== ======= ======= =======
+``s_axis_tdata`` setup              +0.81   +0.65   +0.57
+``s_axis_tdata`` hold               -0.68   -0.49   -0.53
+``clk`` to ``m_axis_tdata``, max    -0.74   -0.84   -0.60
+``clk`` to ``m_axis_tdata``, min    +0.43   +0.40   +0.20
+``ring_in_data`` setup              +1.67   +1.58   +1.46
+``ring_out_data``, max              -1.03   -0.84   -0.76
+``tck`` fall to ``tdo``, max        -0.60   -0.94   -0.85
+``tck`` fall to ``tdo``, min        +0.48   +0.68   +0.68
+Largest over all ports              +1.68   +1.59   +1.46
+=================================== ======= ======= =======
+
+The reset checks of ``rst_n``, ``ring_rst_n`` and ``trst_n`` are 12 to 56 ps
+pessimistic, because the model keeps the clock tree's delay out of their bound.
+
 Remaking the figures
 --------------------
 
