@@ -43,8 +43,11 @@ Run                              Covers
 ``weights``                      Weight words in every state, refused words, full ring rate.
 ``ring +seed=7``                 Ring framing, hops, broadcast, cut frames, dropped words.
 ``resets +seed=5``               Each reset alone, all three together, and each reset in
-                                 every cycle of a start and of a weight transfer.
-``tap``                          Test mode, SCAN_CFG refusals, the TMS and ``trst_n`` resets.
+                                 every cycle of a start and of a weight transfer. The edges
+                                 of ``rst_n`` in mid-traffic, and STARTs taken by the ring
+                                 just before ``rst_n`` rises.
+``tap``                          Test mode, SCAN_CFG refusals, the TMS and ``trst_n`` resets,
+                                 and ``rst_n`` after a BIST that failed every macro.
 ``bist_meet``                    BIST starts swept in small phase steps against weight words
                                  and starts.
 ================================ ===========================================================
@@ -53,6 +56,38 @@ The throughput figure is the cycle count from the first to the last output beat
 of the workload strip, divided by the beats less one. Its limit at ``P`` = 2 is
 72.1 cycles, and ``make bench-p1`` and ``make bench-p3`` run the workload and a
 full-width strip at the other sizes.
+
+Reset edges
+~~~~~~~~~~~
+
+In every run the sink checks the stream ports against the ``rst_n`` edges that
+the interface description gives. A beat held on the output must stay until the
+third ``clk`` edge after the pin falls and be gone after it, and
+``s_axis_tready`` must be low at the first three edges after the pin rises, so
+no input beat can be taken there.
+
+The ``resets`` run also pulses ``rst_n`` once while an output beat is held and
+the first row of the next strip is going in. The input pauses for eight cycles
+before the fall, so that the write holding register is empty and
+``s_axis_tready`` is high. Both ``m_axis_tvalid`` and ``s_axis_tready`` must
+then read high after the first and second ``clk`` edges of the reset and low
+after the third. In that pulse and in four more from idle, a START is queued so
+that the ring takes its data word while the pin is still low, and ``rst_n`` is
+released at the next falling ``clk`` edge, up to one ``clk`` period later. The
+transfer was in flight during the reset, so STATUS must show DROPPED. Its effect
+is unknown, so a second pulse clears any strip that it may have left.
+
+Note that the description fixes the first input beat after a release only from
+below. After ``rst_n`` no strip waits for input, and a new START reaches ``clk``
+in about 20 ns, a figure given only roughly. For the same reason a START taken
+after the pin rises, but before the release has acted, has no stated outcome,
+and the run does not judge one.
+
+The ``bist_fault`` run pulses ``rst_n`` for 20 ns after its BIST and requires the
+whole of MBIST_STATUS to read zero. The ``tap`` run does the same after a BIST
+in test mode, which sets all 25 FAIL bits. The TAP captures FAIL only while DONE
+is 1, and ``rst_n`` clears DONE, so neither read can show a FAIL bit whose own
+flop kept its value.
 
 Macro models
 ~~~~~~~~~~~~
@@ -96,6 +131,27 @@ weight memory, the macro models report a read of a word never written, and the
 caught 27 of 30 (two more proved equivalent) and 19 of 20, and the draw of seed
 2 caught 28 of 30 and 20 of 20.
 
+The reset edge checks of the ``resets`` run then caught the ``clk`` reset bypass
+mutant (``test_mode`` stuck at 1 at the bypass gate of the ``clk`` reset
+synchronizer). It releases the ``clk`` domain as soon as the pin rises, so the
+START that the ring took just before the rise is carried out, and STATUS shows
+BUSY where it must show DROPPED. Both draws were run with
+``signoff run signoff/hdc_engine.toml --only mutants -j 4``, once as it stands
+and once with ``--seed 2``:
+
+============== =========================== ===========================
+Draw           Before, all / control       Now, all / control
+============== =========================== ===========================
+Default seed   27 of 30 / 19 of 20         28 of 30 / 19 of 20
+Seed 2         28 of 30 / 20 of 20         28 of 30 / 20 of 20
+============== =========================== ===========================
+
+A copy of the RTL with the same change made by hand fails the ``resets`` run on
+all five STARTs. A copy whose ``clk`` synchronizer has one stage fails the
+edge check and the sink, which see both stream ports drop at the second edge.
+A copy that raises ``s_axis_tready`` for one cycle as the ``clk`` reset
+releases fails the sink at the third edge after the pin rises.
+
 These survivors remain, because no sequence at the ports can show them:
 
 ========================================= ========================================================
@@ -110,15 +166,18 @@ every cycle                               new row, at least 144 cycles after the
                                           held pixel is written within a few cycles.
 Layer-3 Baugh-Wooley sign term stuck at 1 Layer 3 takes layer-2 outputs (0 to 127) or zeros, so the
                                           activation's sign bit is never set and the term is 1.
-``clk`` reset bypass pin stuck at 1       Only the reset release moves, by two edges. The stream
-                                          ports stay idle until a new START is taken, which takes
-                                          longer.
+Fail bit of the layer-2 slot 3 collar     Every accepted BIST start clears every collar's fail bit
+left without reset (seed 2)               before its first compare, and MBIST_STATUS takes the
+                                          collar bits only when a run ends. The TAP also captures
+                                          FAIL only while DONE is 1, which ``rst_n`` clears.
+Layer-1 stage valid bit stuck at 1        Layer 1's drain ends well within a block, so the extra
+(seed 2)                                  products never reach a drain copy.
 ========================================= ========================================================
 
-On the draw of seed 2, a fail bit left without reset and a layer-1 stage valid
-bit stuck at 1 also survive: every accepted BIST start clears every fail bit
-before its first compare, and layer 1's drain ends well within a block, so the
-extra products never reach a drain copy.
+The reads of MBIST_STATUS after ``rst_n`` in the ``bist_fault`` and ``tap``
+runs cannot catch the collar mutant for the reason given. A copy of the RTL in
+which that collar keeps its fail bit through ``rst_n`` passes both runs, and so
+does a copy in which bit 20 of MBIST_STATUS (the same macro) keeps its value.
 
 Netlist simulations
 -------------------
@@ -260,7 +319,7 @@ macros routed. The routed netlist is ``hdc_engine.final.v`` of that run.
 ============================= ==================== ============ ==============
 Check                         Netlist or layout    Result       Time
 ============================= ==================== ============ ==============
-``bench`` (10 runs, RTL)      RTL                  10 passed    45 s
+``bench`` (10 runs, RTL)      RTL                  10 passed    44 s
 ``bist_fault``                synthesized          pass         3.1 s
 ``bist_fault``                routed               pass         2.9 s
 BIST without a fault          synthesized, routed  pass         2.2 s, 2.4 s
