@@ -32,3 +32,25 @@ check-chains-bad:
 
 chains-case:
 	python3 $(CHAINS_BAD)/make_case.py
+
+# Worst paths of the final layout
+# OpenROAD's timer takes the final DEF and the parasitics of the last whole sign-off run, so that each slack is
+# sign-off's own. The router's timer picks another reference register for the port budgets and differs by up to 8 ps.
+PATHS_LAYOUT ?= $(FLOW_BUILD)/$(FLOW_BLOCK).final.def
+PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+PATHS_DIR ?= build/paths
+PATHS_OPENROAD := openroad -no_splash -threads 1 -exit
+PATHS_REPORTS := $(foreach mode,func bist,$(PATHS_DIR)/$(mode).SS.setup.rpt) \
+    $(foreach mode,func bist scan_shift scan_capture,$(PATHS_DIR)/$(mode).FF.hold.rpt)
+
+# Time one mode at one corner: $(PATHS_DIR)/MODE.CORNER.CHECK.rpt
+$(PATHS_DIR)/%.rpt: FORCE
+	@mkdir -p $(@D)
+	@set -- $(subst ., ,$*); \
+	PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_SPEF=$(PATHS_SPEF_DIR)/$$2.spef PATHS_MODE=$$1 PATHS_CORNER=$$2 \
+	    PATHS_CHECK=$$3 PATHS_REPORT=$@ $(PATHS_OPENROAD) checks/worst_paths.tcl > $(@:.rpt=.log) 2>&1; status=$$?; \
+	grep "^worst_paths: .*\(FAIL\|worst slack\)" $(@:.rpt=.log) || echo "worst_paths: no result, see $(@:.rpt=.log)"; \
+	[ $$status -eq 0 ] && grep -q "^worst_paths: .*worst slack" $(@:.rpt=.log)
+
+.PHONY: worst-paths
+worst-paths: $(PATHS_REPORTS)
