@@ -1,5 +1,7 @@
 name,figure,value
-hdc_engine,bench_cycles_per_pixel,72.04
+hdc_engine,bench_cycles_per_pixel,71.93
+hdc_engine,bench_workload_from_ns,14197.9
+hdc_engine,bench_workload_to_ns,86988.8
 hdc_engine,cell_area_um2,15771.1
 hdc_engine,core_area_um2,56534.9
 hdc_engine,die_area_um2,58129
