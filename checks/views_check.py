@@ -179,7 +179,8 @@ def prepare(views, work):
 
 def check_inventory(views):
     log("inventory")
-    names = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}.gds", f"{TOP}.scan_chains", f"{TOP}_interface.rst"]
+    names = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}.gds", f"{TOP}.scan_chains", f"{TOP}_interface.rst",
+             f"{TOP}_test.rst"]
     names += [f"{TOP}_{corner}.lib" for corner in CORNERS] + [f"{TOP}_{mode}.sdc" for mode in MODES]
     for name in names:
         path = os.path.join(views, name)

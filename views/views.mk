@@ -10,7 +10,7 @@ VIEWS_MODES := func bist scan_shift scan_capture
 VIEWS_SCRIPTS := views/views.tcl
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_DIR)
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds .scan_chains _interface.rst) \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds .scan_chains _interface.rst _test.rst) \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 
@@ -52,6 +52,10 @@ $(VIEWS_DIR)/$(TOP).scan_chains: $(VIEWS_DB) $(VIEWS_SCRIPTS) views/scan_chains.
 	$(VIEWS_ENV) $(call pnr_run,views/scan_chains.tcl,$(VIEWS_DIR)/logs/scan_chains.log,$(VIEWS_THREADS))
 
 $(VIEWS_DIR)/$(TOP)_interface.rst: doc/interface.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_test.rst: doc/test.rst
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -40,8 +40,8 @@ shutil.rmtree(args.out, ignore_errors=True)
 os.makedirs(args.out)
 
 # Take the undamaged views as they are
-for name in [f"{TOP}.scan_chains", f"{TOP}_interface.rst", f"{TOP}_FF.lib", f"{TOP}_func.sdc", f"{TOP}_bist.sdc",
-             f"{TOP}_scan_capture.sdc"]:
+for name in [f"{TOP}.scan_chains", f"{TOP}_interface.rst", f"{TOP}_test.rst", f"{TOP}_FF.lib", f"{TOP}_func.sdc",
+             f"{TOP}_bist.sdc", f"{TOP}_scan_capture.sdc"]:
     os.symlink(os.path.abspath(os.path.join(args.views, name)), os.path.join(args.out, name))
 
 # Abstract: tdo removed, s_axis_tvalid moved to the east edge, an M7 obstruction in the third band and the VSS pin
