@@ -23,6 +23,7 @@ power-1   sign-off (9)  not run       not run      not run   none       not run 
 signoff-1 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-2 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-4 PASS (9)      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -51,7 +52,8 @@ tracks.
 (6) The ECO stage's repair path, run once in a scratch folder with raised aims.
 
 (7) The whole sign-off run on the layout of commit ab03452 (signoff-1) and of a
-fresh checkout of commits 691fa7e (signoff-2) and e78bf4d (signoff-3), every
+fresh checkout of commits 691fa7e (signoff-2), e78bf4d (signoff-3) and 6358578
+(signoff-4), every
 mode at SS,
 TT and FF, with the command's own extraction. Its cell area leaves out fill,
 decap and taps.
@@ -63,5 +65,13 @@ every mode at SS, TT and FF. The hold miss is in scan shift.
 1.36% drop at the BIST workload, 65.4 mW and 0.70% at the functional one.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run
-(signoff-2). The sign-off command writes it with ``--record`` and holds later
+(signoff-2), with the bench figures renewed after signoff-4. The sign-off command writes it with ``--record`` and holds later
 whole runs to it within 2%.
+
+(9) The sign-off command gave SIGNOFF PASS, but the functional workload's power
+run of ``make signoff`` stopped on its fixed window, which the testbench clock
+fix had moved. The layout is byte for byte that of signoff-3.
+
+Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
+the testbench clock), paths-1 (the worst paths of the signed-off layout) and
+ci-1 (the time of the CI run).
