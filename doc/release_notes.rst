@@ -9,17 +9,17 @@ engine is the hybrid dilated-convolution stage of the sensor-fusion NPU, one
 flat ASAP7 block with 25 SRAM macros, built at P = 2 for 709 ps at the slow
 corner on a die of 295.326 x 196.830 um.
 
-The release is commit ``<commit>``. The whole sign-off run ``<run>`` on a fresh
-checkout of that commit gave SIGNOFF PASS in every mode at the slow, typical and
-fast corners, and ``make test`` passed on the same commit but for the one open
-item below.
+The release is signed off by the whole sign-off run signoff-5 (``make signoff``
+on a fresh checkout), whose record in ``runs/`` names its commit, verdict and
+figures. ``make test`` passed on the same code.
 
 Views
 -----
 
-You build the views from the repository root with::
+You build the views from the repository root, and read them back, with::
 
    make views
+   make views-check
 
 The command runs synthesis and the layout flow first if their results are
 missing or out of date, and writes these files to ``build/views``:
@@ -39,12 +39,15 @@ File                                      Purpose
 ``hdc_engine_scan_shift.sdc``             Constraints of scan shift
 ``hdc_engine_scan_capture.sdc``           Constraints of scan capture
 ``hdc_engine.scan_chains``                Order and length of the 16 scan chains
-``hdc_engine_interface.rst``              Interface description, with the TAP instructions and
-                                          the BIST registers for chip test
+``hdc_engine_interface.rst``              Interface description of the ports and registers
+``hdc_engine_test.rst``                   Test access for chip test: TAP instructions, BIST
+                                          registers and sequence, the macro behind each FAIL bit
 ========================================= =====================================================
 
-How the chip places and connects the engines is given in the HDC engine
-integration notes.
+``make views-check`` reads every view back with the open tools and holds each
+port of the timing models to the routed block at its corner. How the chip
+places and connects the engines, and the derate that the top must apply to the
+models, is given in the HDC engine integration notes.
 
 Closed
 ------
@@ -60,9 +63,9 @@ RTL and the outline are frozen.
 Open
 ----
 
-The P = 1 workload takes 144.2031 cycles a pixel against the testbench's limit
-of 144.2 (``make bench-p1``). The item is listed in ``signoff/pending``. The
-released size, P = 2, meets its limit of 72.1 with 72.04.
+Nothing is listed in ``signoff/pending``. The P = 1 workload, which missed its
+limit before, was found to run at exactly 144 cycles a pixel once the
+testbench's clock ran at 709 ps (bench-1).
 
 Not checked
 -----------

@@ -337,7 +337,8 @@ SLVT share                    placed               4.78%        4 s
 SLVT share                    routed               5.89%        4 s
 ============================= ==================== ============ ==============
 
-The workload run gives 72.04 cycles a pixel at ``P`` = 2. The BIST runs read
+The workload run gave 72.04 cycles a pixel at ``P`` = 2 with the testbench clock
+at 710 ps, and gives 71.93 at 709 ps (bench-1). The BIST runs read
 back exactly the FAIL bits of the four faulty macros (bits 8, 14, 23 and 27)
 and all bits clear without a fault. The capture
 check found 0 of 20,148 captured values unknown, and 5,803 of them changed at
