@@ -9,9 +9,12 @@ engine is the hybrid dilated-convolution stage of the sensor-fusion NPU, one
 flat ASAP7 block with 25 SRAM macros, built at P = 2 for 709 ps at the slow
 corner on a die of 295.326 x 196.830 um.
 
-The release is signed off by the whole sign-off run signoff-5 (``make signoff``
-on a fresh checkout), whose record in ``runs/`` names its commit, verdict and
-figures. ``make test`` passed on the same code.
+The release is commit d1b6f23. The whole sign-off run signoff-5 (``make
+signoff`` on a fresh checkout of that commit) gave SIGNOFF PASS in every mode
+at the slow, typical and fast corners, and every step of it passed, the
+project's own checks included. The release bars (``signoff run --release``)
+passed on the same layout. ``make test`` passed in 19.2 minutes on commit
+48684bc, which has the same RTL, flow and checks.
 
 Views
 -----

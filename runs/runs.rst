@@ -24,6 +24,7 @@ signoff-1 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0       
 signoff-2 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-4 PASS (9)      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -52,8 +53,8 @@ tracks.
 (6) The ECO stage's repair path, run once in a scratch folder with raised aims.
 
 (7) The whole sign-off run on the layout of commit ab03452 (signoff-1) and of a
-fresh checkout of commits 691fa7e (signoff-2), e78bf4d (signoff-3) and 6358578
-(signoff-4), every
+fresh checkout of commits 691fa7e (signoff-2), e78bf4d (signoff-3), 6358578
+(signoff-4) and d1b6f23 (signoff-5, release 1.0), every
 mode at SS,
 TT and FF, with the command's own extraction. Its cell area leaves out fill,
 decap and taps.

@@ -116,3 +116,25 @@ Not checked: DRC ran on a fifth of the die's windows, as the command does at
 this size. The macros have no layout in the kit, so DRC and LVS take them as
 their LEF pins, and their timing views are typical only, so paths through them
 are estimates.
+
+Release bars
+------------
+
+``signoff run signoff/hdc_engine.toml --release -j 6`` then ran on the same
+build (``--out build/signoff/release``, 36 minutes). It allows nothing open, and
+it gave SIGNOFF PASS with every check passed or not applicable, the same 29 as
+the whole run, and the same figures:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 2168 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_pixel=71.93 synth_cells=90640 die_area_um2=58129 ... power_mw=161.7 period_ns=0.709 setup_slack_ns=0.031055 hold_slack_ns=0.007612
+   SIGNOFF PASS hdc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars opened no item. Its notes repeat the limits named above: DRC on
+120 of the die's 600 windows, the macros as black boxes in LVS, typical-only
+macro timing and macro power taken from their Liberty views. The three mutant
+survivors of the default draw that it lists are those of the survivor table in
+the verification document.
