@@ -13,8 +13,8 @@ The release is commit d1b6f23. The whole sign-off run signoff-5 (``make
 signoff`` on a fresh checkout of that commit) gave SIGNOFF PASS in every mode
 at the slow, typical and fast corners, and every step of it passed, the
 project's own checks included. The release bars (``signoff run --release``)
-passed on the same layout. ``make test`` passed in 19.2 minutes on commit
-48684bc, which has the same RTL, flow and checks.
+passed on the same layout. ``make test`` passed in 18.3 minutes on commit
+a6e5ffe, which holds this release and its records.
 
 Views
 -----

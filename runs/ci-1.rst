@@ -73,3 +73,7 @@ checks, whose four slow-corner audits follow the twelve timing sessions. The
 own checks take longer side by side than alone (6.7 minutes against 3.2), but
 end well within the layout checks. The commit of the first measurement,
 e6bbc0e, had the same steps with the routing check inside the layout checks.
+
+The same command passed again on a fresh checkout of commit a6e5ffe, which
+holds release 1.0 and its records, in 18.3 minutes (1,097 s, with the machine
+otherwise idle). Its layout checks took 948 s and its routing check 498 s.
