@@ -20,7 +20,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Read the kit's libraries of the corner
 proc read_corner_libraries {platform corner vts} {
     foreach vt $vts {
+        set families {}
         foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+            regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $library] -> family
+            if {$family in $families} {
+                continue
+            }
+            lappend families $family
             read_liberty $library
         }
     }

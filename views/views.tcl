@@ -27,8 +27,15 @@ proc views_open {corner} {
     global views
     views_log "reading $views(database) at $corner"
     read_db $views(database)
+    # Read one file of each cell family, because the kit gives SIMPLE RVT FF under two dates.
     foreach vt {LVT SLVT RVT} {
+        set families {}
         foreach library [lsort [glob $views(platform)/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+            regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $library] -> family
+            if {$family in $families} {
+                continue
+            }
+            lappend families $family
             read_liberty $library
         }
     }

@@ -23,8 +23,17 @@ set flow(macro_lefs) [list \
 set flow(corners) {slow fast}
 foreach {corner kit_corner} {slow SS fast FF} {
     set flow(libs_$corner) {}
+    # Take one file of each cell family, because the kit gives SIMPLE RVT FF under two dates.
     foreach vt {LVT SLVT RVT} {
-        lappend flow(libs_$corner) {*}[lsort [glob $flow(platform)/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]]
+        set families {}
+        foreach lib [lsort [glob $flow(platform)/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
+            regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $lib] -> family
+            if {$family in $families} {
+                continue
+            }
+            lappend families $family
+            lappend flow(libs_$corner) $lib
+        }
     }
     lappend flow(libs_$corner) \
         $flow(platform)/lib/NLDM/fakeram_256x64.lib \
