@@ -1,20 +1,20 @@
 # Testbench runs in the simulator
 
-BENCH_DIR := build/bench
+BENCH_DIR := build/bench$(RELEASE_SUFFIX)
 BENCH_SEED ?= 1
 BENCH_THREADS := 2
 BENCH_SIM := poppy sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/cache
 
-# Bench settings from design.json
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INC := $(shell python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
-BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Bench settings from the release's design.json
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_INC := $(shell python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # Kit cells that the RTL instantiates (clock gates, reset bypass), read where they lie
 BENCH_KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-BENCH_CELLS ?= $(or $(wildcard tb/cells/*.v),$(BENCH_KIT_CELLS))
+BENCH_CELLS ?= $(or $(wildcard $(SOURCE_DIR)tb/cells/*.v),$(BENCH_KIT_CELLS))
 
 # Runs at other sizes: the workload and the full-width strip. Each limit keeps the margin of 72.1 over 72 in proportion.
 BENCH_RUNS_P1 := "+test=workload +cpp_limit=144.2" "+test=full"
@@ -45,22 +45,22 @@ endef
 
 .PHONY: bench bench-p1 bench-p3 bench-verilator
 
-$(BENCH_DIR)/p2/files.f: design.json $(BENCH_RTL) $(BENCH_FILES)
+$(BENCH_DIR)/p2/files.f: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale $(BENCH_TIMESCALE) $(BENCH_INC) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 # Copy the top with another default P, since the bench may not override it
-$(BENCH_DIR)/p%/hdc_engine.v: rtl/hdc_engine.v
+$(BENCH_DIR)/p%/hdc_engine.v: $(SOURCE_DIR)rtl/hdc_engine.v
 	@mkdir -p $(@D)
 	sed -E 's/(parameter[[:space:]]+(integer[[:space:]]+)?P[[:space:]]*=[[:space:]]*)2\b/\1$*/' $< > $@
 	grep -Eq 'parameter[[:space:]]+(integer[[:space:]]+)?P[[:space:]]*=[[:space:]]*$*\b' $@
 
-$(BENCH_DIR)/p1/files.f $(BENCH_DIR)/p3/files.f: $(BENCH_DIR)/p%/files.f: $(BENCH_DIR)/p%/hdc_engine.v design.json
+$(BENCH_DIR)/p1/files.f $(BENCH_DIR)/p3/files.f: $(BENCH_DIR)/p%/files.f: $(BENCH_DIR)/p%/hdc_engine.v $(DESIGN_JSON)
 	printf '%s\n' --timescale $(BENCH_TIMESCALE) $(BENCH_INC) $(BENCH_CELLS) \
-	  $(patsubst rtl/hdc_engine.v,$(BENCH_DIR)/p$*/hdc_engine.v,$(BENCH_RTL)) $(BENCH_FILES) > $@
+	  $(patsubst $(SOURCE_DIR)rtl/hdc_engine.v,$(BENCH_DIR)/p$*/hdc_engine.v,$(BENCH_RTL)) $(BENCH_FILES) > $@
 
 bench: $(BENCH_DIR)/p2/files.f
-	$(call bench_loop,$<,$(shell python3 -c 'import json; print(" ".join(chr(34) + a + chr(34) for a in json.load(open("design.json"))["bench"]["plusargs"]))'),$(BENCH_DIR)/p2/logs)
+	$(call bench_loop,$<,$(shell python3 -c 'import json; print(" ".join(chr(34) + a + chr(34) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'),$(BENCH_DIR)/p2/logs)
 
 bench-p1: $(BENCH_DIR)/p1/files.f
 	$(call bench_loop,$<,$(BENCH_RUNS_P1),$(BENCH_DIR)/p1/logs)
@@ -71,7 +71,7 @@ bench-p3: $(BENCH_DIR)/p3/files.f
 # The same runs built as sign-off builds them, for their times
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 
-$(BENCH_VERILATOR_DIR)/bench: design.json $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
+$(BENCH_VERILATOR_DIR)/bench: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(wildcard $(SOURCE_DIR)tb/*.svh)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
 	  --top-module $(BENCH_TOP) $(BENCH_INC) -j $(BENCH_THREADS) --Mdir $(BENCH_VERILATOR_DIR) \
 	  -o bench $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_VERILATOR_DIR).build.log 2>&1
@@ -79,7 +79,7 @@ $(BENCH_VERILATOR_DIR)/bench: design.json $(BENCH_RTL) $(BENCH_FILES) $(wildcard
 bench-verilator: $(BENCH_VERILATOR_DIR)/bench
 	@mkdir -p $(BENCH_VERILATOR_DIR)/logs
 	@set -f; failed=0; total=0; \
-	for args in $(shell python3 -c 'import json; print(" ".join(chr(34) + a + chr(34) for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+	for args in $(shell python3 -c 'import json; print(" ".join(chr(34) + a + chr(34) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); do \
 	  name=$$(echo "$$args" | sed -E 's/.*test=([a-z0-9_]+).*/\1/'); \
 	  log=$(BENCH_VERILATOR_DIR)/logs/$$name.log; \
 	  start=$$(date +%s.%N); \

@@ -1,9 +1,9 @@
 # Equivalence of the flow's netlists with the RTL
 
-EQ_DIR := build/eq
+EQ_DIR := build/eq$(RELEASE_SUFFIX)
 EQ_THREADS := 3
 EQ_BUDGET_S := 1800
-EQ_LAYOUT_DIR := build/$(TOP)
+EQ_LAYOUT_DIR ?= build/$(TOP)
 EQ_PLACED_NETLIST := $(EQ_DIR)/netlists/6_repair.v
 EQ_FINAL_NETLIST ?= $(EQ_LAYOUT_DIR)/$(TOP).final.v
 
@@ -27,7 +27,7 @@ eq-synthesized:
 	@test -f $(SYNTH_NETLIST) -a -d $(SYNTH_DIR)/stages || { echo "eq: no synthesized netlist and stages, run make synth"; exit 1; }
 
 # Write the reference without the scan outputs, which the RTL ties off and the chains drive
-$(EQ_DIR)/ref/$(TOP).ref.v: design.json $(RTL) tools/eqcheck.mk
+$(EQ_DIR)/ref/$(TOP).ref.v: $(DESIGN_JSON) $(RTL) tools/eqcheck.mk
 	@mkdir -p $(@D)
 	@echo "eq: writing the reference from the RTL"
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \

@@ -1,15 +1,15 @@
 # Netlist simulations in the simulator
 
-NETSIM_DIR := build/netsim
+NETSIM_DIR := build/netsim$(RELEASE_SUFFIX)
 NETSIM_NETLIST ?= $(EQ_LAST)
 NETSIM_THREADS := 3
 NETSIM_SIM := poppy sim -nospecify --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --cache $(NETSIM_DIR)/cache
 
 # Bench files and the BIST runs from design.json
-NETSIM_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-NETSIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-NETSIM_MACRO_MODELS := $(filter tb/models/%,$(NETSIM_BENCH_FILES))
-NETSIM_BIST_FAULT := $(shell python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if "test=bist_fault" in a))')
+NETSIM_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+NETSIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+NETSIM_MACRO_MODELS := $(filter $(SOURCE_DIR)tb/models/%,$(NETSIM_BENCH_FILES))
+NETSIM_BIST_FAULT := $(shell python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "test=bist_fault" in a))')
 NETSIM_BIST_CLEAN := $(filter-out +sram_fault=%,$(NETSIM_BIST_FAULT))
 
 # Kit cell models
@@ -35,7 +35,7 @@ $(NETSIM_CELLS): tools/netsim.mk
 # List the files of one simulation: $(call netsim_list,LIST,NETLIST,BENCH)
 define netsim_list
 	@mkdir -p $(dir $(1))
-	@printf '%s\n' --timescale 1ns/1ps -Itb > $(1)
+	@printf '%s\n' --timescale 1ns/1ps -I$(SOURCE_DIR)tb > $(1)
 	@cat $(NETSIM_CELLS) >> $(1)
 	@printf '%s\n' $(2) $(NETSIM_MACRO_MODELS) $(3) >> $(1)
 endef
@@ -63,7 +63,7 @@ netsim-netlist: $(filter $(EQ_DIR)/%,$(NETSIM_NETLIST))
 # BIST from the TAP with one faulty macro and with none, on the netlist
 netsim-bist: $(NETSIM_CELLS) netsim-netlist
 	@echo "netsim: BIST runs on $(NETSIM_NETLIST)"
-	$(call netsim_list,$(NETSIM_LOGS)/bench.f,$(NETSIM_NETLIST),tb/$(NETSIM_BENCH_TOP).sv)
+	$(call netsim_list,$(NETSIM_LOGS)/bench.f,$(NETSIM_NETLIST),$(SOURCE_DIR)tb/$(NETSIM_BENCH_TOP).sv)
 	@set -f; failed=0; \
 	$(call netsim_run,bist_fault,$(NETSIM_LOGS)/bench.f,$(NETSIM_BENCH_TOP),$(NETSIM_BIST_FAULT),BENCH PASS,$(NETSIM_LOGS)/bist_fault.log) || failed=1; \
 	$(call netsim_run,bist_clean,$(NETSIM_LOGS)/bench.f,$(NETSIM_BENCH_TOP),$(NETSIM_BIST_CLEAN),BENCH PASS,$(NETSIM_LOGS)/bist_clean.log) || failed=1; \
@@ -73,7 +73,7 @@ netsim-bist: $(NETSIM_CELLS) netsim-netlist
 # No control output unknown after each reset, from X
 netsim-xcheck: $(NETSIM_CELLS) netsim-netlist
 	@echo "netsim: reset X check on $(NETSIM_NETLIST)"
-	$(call netsim_list,$(NETSIM_LOGS)/xcheck_reset.f,$(NETSIM_NETLIST),tb/xcheck_reset_tb.sv)
+	$(call netsim_list,$(NETSIM_LOGS)/xcheck_reset.f,$(NETSIM_NETLIST),$(SOURCE_DIR)tb/xcheck_reset_tb.sv)
 	@failed=0; \
 	$(call netsim_run,xcheck_reset_alone,$(NETSIM_LOGS)/xcheck_reset.f,xcheck_reset_tb,,XCHECK PASS,$(NETSIM_LOGS)/xcheck_reset_alone.log) || failed=1; \
 	$(call netsim_run,xcheck_reset_together,$(NETSIM_LOGS)/xcheck_reset.f,xcheck_reset_tb,+together,XCHECK PASS,$(NETSIM_LOGS)/xcheck_reset_together.log) || failed=1; \
@@ -101,8 +101,8 @@ $(NETSIM_BAD)/undriven.v: netsim-netlist
 
 netsim-bad: $(NETSIM_CELLS) $(NETSIM_BAD)/fail_bit.v $(NETSIM_BAD)/undriven.v
 	@echo "netsim: faulty copies of $(NETSIM_NETLIST)"
-	$(call netsim_list,$(NETSIM_BAD)/fail_bit.f,$(NETSIM_BAD)/fail_bit.v,tb/$(NETSIM_BENCH_TOP).sv)
-	$(call netsim_list,$(NETSIM_BAD)/undriven.f,$(NETSIM_BAD)/undriven.v,tb/xcheck_reset_tb.sv)
+	$(call netsim_list,$(NETSIM_BAD)/fail_bit.f,$(NETSIM_BAD)/fail_bit.v,$(SOURCE_DIR)tb/$(NETSIM_BENCH_TOP).sv)
+	$(call netsim_list,$(NETSIM_BAD)/undriven.f,$(NETSIM_BAD)/undriven.v,$(SOURCE_DIR)tb/xcheck_reset_tb.sv)
 	@if $(call netsim_run,bist_clean_fail_bit,$(NETSIM_BAD)/fail_bit.f,$(NETSIM_BENCH_TOP),$(NETSIM_BIST_CLEAN),BENCH PASS,$(NETSIM_BAD)/bist_clean.log); then \
 	  echo "netsim-bad: BIST passed with a FAIL bit held at 1"; exit 1; fi
 	@grep -q 'FAIL bit 3 is 1, expected 0' $(NETSIM_BAD)/bist_clean.log || { echo "netsim-bad: BIST did not flag bit 3"; exit 1; }
@@ -115,7 +115,7 @@ netsim-bad: $(NETSIM_CELLS) $(NETSIM_BAD)/fail_bit.v $(NETSIM_BAD)/undriven.v
 # The macro models report a read of a word never written, which the random shift data makes on purpose, so that
 # message alone is let through here. Every other error fails the run.
 NETSIM_SCAN_NETLIST ?= $(EQ_LAST)
-NETSIM_CHAINS ?= build/views/$(TOP).scan_chains
+NETSIM_CHAINS ?= build/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
 NETSIM_LOAD_READS := macro read of an unwritten word
 
 netsim_capture = start=$$(date +%s.%N); \
@@ -138,7 +138,7 @@ netsim-scan-netlist: $(filter $(EQ_DIR)/%,$(NETSIM_SCAN_NETLIST)) $(NETSIM_CHAIN
 
 netsim-capture: $(NETSIM_CELLS) netsim-scan-netlist
 	@echo "netsim: capture X check on $(NETSIM_SCAN_NETLIST) with $(NETSIM_CHAINS)"
-	$(call netsim_list,$(NETSIM_DIR)/capture/capture.f,$(NETSIM_SCAN_NETLIST),tb/xcheck_capture_tb.sv)
+	$(call netsim_list,$(NETSIM_DIR)/capture/capture.f,$(NETSIM_SCAN_NETLIST),$(SOURCE_DIR)tb/xcheck_capture_tb.sv)
 	@$(call netsim_capture,xcheck_capture,$(NETSIM_DIR)/capture/capture.f,$(NETSIM_DIR)/capture/xcheck_capture.log)
 	@grep -h 'captured values unknown' $(NETSIM_DIR)/capture/xcheck_capture.log | sed 's/^/    /'
 
@@ -155,7 +155,7 @@ $(NETSIM_BAD)/capture.v: netsim-scan-netlist
 
 netsim-capture-bad: $(NETSIM_CELLS) $(NETSIM_BAD)/capture.v
 	@echo "netsim: capture X check on a faulty copy of $(NETSIM_SCAN_NETLIST)"
-	$(call netsim_list,$(NETSIM_BAD)/capture.f,$(NETSIM_BAD)/capture.v,tb/xcheck_capture_tb.sv)
+	$(call netsim_list,$(NETSIM_BAD)/capture.f,$(NETSIM_BAD)/capture.v,$(SOURCE_DIR)tb/xcheck_capture_tb.sv)
 	@if $(call netsim_capture,xcheck_capture_unmasked,$(NETSIM_BAD)/capture.f,$(NETSIM_BAD)/xcheck_capture.log); then \
 	  echo "netsim-capture-bad: the capture check passed with unmasked read data"; exit 1; fi
 	@grep -q 'crossbar_word\[0\].* is x' $(NETSIM_BAD)/xcheck_capture.log || \

@@ -1,13 +1,13 @@
 # Scan shift simulation
 
-SCAN_BUILD := build/scan
+SCAN_BUILD := build/scan$(RELEASE_SUFFIX)
 SCAN_NETLIST ?= $(SCAN_BUILD)/$(TOP).stitched.v
-SCAN_CHAINS ?= build/views/$(TOP).scan_chains
+SCAN_CHAINS ?= build/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
 SCAN_SEED ?= 1
 SCAN_THREADS := 2
 SCAN_SIM := poppy sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(SCAN_BUILD)/cache
 SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+SCAN_MACRO_MODELS := $(SOURCE_DIR)tb/models/fakeram_256x64.v $(SOURCE_DIR)tb/models/fakeram_256x128.v
 
 # Copy the kit's RVT models as LVT and SLVT, since only RVT ships
 # Every primitive goes into one file read first, because the simulator needs a primitive defined before its first
@@ -28,7 +28,7 @@ $(SCAN_BUILD)/cells/models.f:
 	@echo "scan: $$(wc -l < $@) cell model files in $(@D), $$(grep -c '^primitive' $(@D)/primitives.v) primitives"
 
 # Run the shift through a netlist: $(call scan_run,NETLIST,LOG[,CHAIN_FILE])
-scan_run = $(SCAN_SIM) -f $(SCAN_BUILD)/cells/models.f $(SCAN_MACRO_MODELS) $(1) tb/scan_shift_tb.sv \
+scan_run = $(SCAN_SIM) -f $(SCAN_BUILD)/cells/models.f $(SCAN_MACRO_MODELS) $(1) $(SOURCE_DIR)tb/scan_shift_tb.sv \
   --timescale 1ns/1ps -nospecify --top scan_shift_tb --seed $(SCAN_SEED) +chains=$(or $(3),$(SCAN_CHAINS)) > $(2) 2>&1
 
 # Judge a shift log: $(call scan_verdict,LOG)
@@ -48,7 +48,7 @@ scan-sim: $(SCAN_BUILD)/cells/models.f $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # A netlist copy with two neighbours' shift inputs swapped must fail.
 scan-sim-broken: $(SCAN_BUILD)/cells/models.f $(SCAN_NETLIST) $(SCAN_CHAINS)
-	python3 tests/cases/scan_bad/break_netlist.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_BUILD)/$(TOP).broken.v
+	python3 $(SOURCE_DIR)tests/cases/scan_bad/break_netlist.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_BUILD)/$(TOP).broken.v
 	@echo "scan: shifting through $(SCAN_BUILD)/$(TOP).broken.v, log in $(SCAN_BUILD)/scan_sim_broken.log"
 	-$(call scan_run,$(SCAN_BUILD)/$(TOP).broken.v,$(SCAN_BUILD)/scan_sim_broken.log)
 	@if $(call scan_verdict,$(SCAN_BUILD)/scan_sim_broken.log); then \
