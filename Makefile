@@ -11,16 +11,60 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 BUILD := build
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Release
+# Release 1.1 is the functional ECO on release 1.0's routed database. With RELEASE=1.1 the checks, the views and the
+# sign-off take the ECO's patched copy of the sources, its synthesized netlist and its layout, and write to folders of
+# their own. The flow's stages stay release 1.0's under either setting.
+RELEASE ?= 1.0
+ECO_BUILD := $(BUILD)/eco1
+
+ifeq ($(RELEASE),1.0)
+DESIGN_JSON := design.json
+SOURCE_DIR :=
+RELEASE_SUFFIX :=
+SIGNOFF_NAME := $(TOP)
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR = $(FLOW_BUILD)
+FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
+else ifeq ($(RELEASE),1.1)
+DESIGN_JSON := $(ECO_BUILD)/design.json
+SOURCE_DIR := $(ECO_BUILD)/src/
+RELEASE_SUFFIX := -1.1
+SIGNOFF_NAME := $(TOP)_eco1
+SYNTH_DIR := $(ECO_BUILD)/synth
+LAYOUT_DIR := $(ECO_BUILD)/layout
+FLOORPLAN_CHECKS := check-floorplan-final check-floorplan-final-bad
+
+# Take every layout input from the ECO's final layout, since it has no placed or stitched stage of its own
+VIEWS_DB ?= $(LAYOUT_DIR)/11_final.odb
+VIEWS_GDS ?= $(LAYOUT_DIR)/$(TOP).final.gds
+VIEWS_STREAM ?= $(LAYOUT_DIR)/$(TOP).stream
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)/$(TOP).final.def
+BUMP_DEF ?= $(LAYOUT_DIR)/$(TOP).final.def
+FIGURES_LAYOUT ?= $(LAYOUT_DIR)/$(TOP).final.def
+PATHS_LAYOUT ?= $(LAYOUT_DIR)/$(TOP).final.def
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(TOP).final.v
+CHAINS_DB ?=
+EQ_LAYOUT_DIR ?= $(LAYOUT_DIR)
+
+# The copy is read while the makefiles are, so it must be written first.
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make eco1-src writes the ECO's sources before a make with RELEASE=1.1)
+endif
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 comma := ,
 
 # Sources
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 # Synthesis outputs
-SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 # Content stamps
@@ -41,6 +85,7 @@ FORCE:
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include flow/picture.mk
+-include eco/eco.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include views/views.mk
@@ -50,16 +95,20 @@ include $(sort $(wildcard tools/*.mk))
 synth: $(SYNTH_NETLIST)
 
 # Continuous integration: the model, the function checks, the flow at full size to GDS, the project's own checks,
-# and the sign-off command's early and layout checks on the flow's result
+# and the sign-off command's early and layout checks on the flow's result, then the ECO of release 1.1 through
+# detailed routing, its bench and its equivalence
 # The function checks run beside the flow, and the own, early and layout checks side by side on its result. Each
 # step prints its time, and the output of each step is printed whole when it ends. The layout checks take the most
 # jobs, because their twelve timing sessions and four slow-corner audits set the length of the whole.
 CI_JOBS ?= 8
 CI_LAYOUT_JOBS ?= 12
+CI_EARLY_JOBS ?= 4
+CI_ECO_JOBS ?= 2
 CI_STEPS ?= 5
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing
+.PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
+    test-eco-src test-eco-function test-eco test-eco-eq
 
 test:
 	@start=$$(date +%s); \
@@ -68,7 +117,8 @@ test:
 	echo "test: $$(( $$(date +%s) - start )) s in all"; \
 	exit $$status
 
-test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing
+test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing test-eco-src \
+    test-eco-function test-eco test-eco-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -90,7 +140,8 @@ test-checks: test-flow
 	$(call ci_step,checks,$(OWN_CHECKS_ENV) signoff/own_checks.sh $(OWN_CHECKS))
 
 test-early: test-flow
-	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def --out $(CI_OUT)/early)
+	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def -j $(CI_EARLY_JOBS) \
+	    --out $(CI_OUT)/early)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets,
 # router violations and negative slack fail here unless signoff/pending lists them. The routing check runs in a
@@ -104,10 +155,30 @@ test-layout: test-flow
 test-routing: test-flow
 	$(call ci_step,routing,signoff run $(SIGNOFF_CONFIG) --only routing -j $(CI_ROUTING_JOBS) --out $(CI_OUT)/routing)
 
+# Release 1.1
+# The ECO's steps wait for the function checks and take the job slots that these leave, so that the machine holds no
+# more jobs than before. The patched sources are written once, ahead of the two steps that read them.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+
+test-eco-src:
+	$(call ci_step,eco sources,$(MAKE) --no-print-directory eco1-synth)
+
+test-eco-function: test-eco-src test-function
+	$(call ci_step,eco function,signoff run $(ECO_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_ECO_JOBS) \
+	    --out $(CI_OUT)/function-1.1)
+
+test-eco: test-eco-src test-flow test-function
+	$(call ci_step,eco,$(MAKE) --no-print-directory eco1)
+
+# The last database of the ECO's layout against the patched RTL
+test-eco-eq: test-eco
+	$(call ci_step,eco equivalence,$(MAKE) --no-print-directory RELEASE=1.1 eq)
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 # Bump sources of the power checks, from the final layout
+# The ECO leaves the M8 and M9 straps as they are, so both releases share the one file.
 BUMP_SOURCES := signoff/$(TOP).bumps.toml
 BUMP_DEF ?= $(FLOW_BUILD)/$(FLOW_BLOCK).final.def
 
@@ -118,48 +189,68 @@ bump-sources: $(BUMP_DEF)
 	tclsh signoff/bump_sources.tcl $(BUMP_DEF) $(BUMP_SOURCES)
 
 # Sign-off
-# make signoff builds everything from the sources and then runs each step below, also after a failure. The whole
-# sign-off run judges IR at the BIST workload, which is the higher, and a second run measures the functional one.
+# make signoff builds both releases from the sources, then signs off release 1.0 and after it the ECO, each step also
+# after a failure. make signoff-1.0 or signoff-1.1 takes one release alone. The whole sign-off run judges IR at the
+# BIST workload, which is the higher, and a second run measures the functional one.
 SIGNOFF_THREADS ?= 2
 SIGNOFF_DIR ?= build/signoff
-OWN_CHECKS := bump-sources-check bump-sources-check-bad check-floorplan check-floorplan-bad check-chains \
+OWN_CHECKS := bump-sources-check bump-sources-check-bad $(FLOORPLAN_CHECKS) check-chains \
     check-chains-bad scan-sim scan-sim-broken netsim netsim-bad netsim-capture netsim-capture-bad eq eq-bad \
     check-hold-area check-slvt-share check-figures-bad bench-p1 bench-p3
 # The whole run also reads back the hand-off views, which CI does not build.
 SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
-# The own checks judge the final layout and its netlist, where their defaults take an earlier stage.
-OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks FIGURES_LAYOUT=$(FLOW_BUILD)/$(FLOW_BLOCK).final.def \
-    SCAN_NETLIST=$(FLOW_BUILD)/$(FLOW_BLOCK).final.v
+# The own checks judge the final layout and its netlist, where their defaults take an earlier stage. The ECO's are
+# listed in signoff/pending under their names with the release's suffix.
+OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
+    SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-signoff: $(SYNTH_NETLIST) $(VIEWS_GDS) views
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.1 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0 or 1.1"; exit 1; fi; \
+	echo "signoff: both releases passed or are listed in signoff/pending"
+
+# Sign off the release in hand
+signoff-$(RELEASE): $(SYNTH_NETLIST) $(VIEWS_GDS) views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	echo "signoff: whole run of $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed=1; \
 	echo "signoff: power and IR at the functional workload"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
-	    --out $(SIGNOFF_DIR)/$(TOP).workload || failed=1; \
+	    --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).workload || failed=1; \
 	echo "signoff: the project's own checks"; \
 	$(OWN_CHECKS_ENV) signoff/own_checks.sh $(SIGNOFF_OWN_CHECKS) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed or is listed in signoff/pending"
 
+# Build the ECO to its GDS, then sign it off in a make of release 1.1, which reads the ECO's sources as it starts
+ifeq ($(RELEASE),1.0)
+signoff-1.1:
+	$(MAKE) --no-print-directory eco1-gds
+	$(MAKE) --no-print-directory RELEASE=1.1 signoff-1.1
+endif
+
 # The committed bump sources must follow the final layout.
+BUMP_DIR := $(SIGNOFF_DIR)/bumps$(RELEASE_SUFFIX)
+
 .PHONY: bump-sources-check bump-sources-check-bad
 bump-sources-check: $(BUMP_DEF)
-	@mkdir -p $(SIGNOFF_DIR)/bumps
-	tclsh signoff/bump_sources.tcl $(BUMP_DEF) $(SIGNOFF_DIR)/bumps/$(TOP).bumps.toml
-	@diff -q $(BUMP_SOURCES) $(SIGNOFF_DIR)/bumps/$(TOP).bumps.toml > /dev/null || \
+	@mkdir -p $(BUMP_DIR)
+	tclsh signoff/bump_sources.tcl $(BUMP_DEF) $(BUMP_DIR)/$(TOP).bumps.toml
+	@diff -q $(BUMP_SOURCES) $(BUMP_DIR)/$(TOP).bumps.toml > /dev/null || \
 	    { echo "bump-sources-check: FAIL $(BUMP_SOURCES) differs from the final layout's, run make bump-sources"; exit 1; }
 	@echo "bump-sources-check: $(BUMP_SOURCES) follows $(BUMP_DEF)"
 
 # A layout whose M9 straps are moved by half a pitch must fail the comparison.
 bump-sources-check-bad: $(BUMP_DEF)
-	@mkdir -p $(SIGNOFF_DIR)/bumps
+	@mkdir -p $(BUMP_DIR)
 	awk '/^SPECIALNETS/ { inside = 1 } inside && / M9 [0-9]+ \+ SHAPE STRIPE/ { $$(NF - 6) += 3125; $$(NF - 2) += 3125 } { print }' \
-	    $(BUMP_DEF) > $(SIGNOFF_DIR)/bumps/moved.def
-	tclsh signoff/bump_sources.tcl $(SIGNOFF_DIR)/bumps/moved.def $(SIGNOFF_DIR)/bumps/moved.toml
-	@if diff -q $(BUMP_SOURCES) $(SIGNOFF_DIR)/bumps/moved.toml > /dev/null; then \
+	    $(BUMP_DEF) > $(BUMP_DIR)/moved.def
+	tclsh signoff/bump_sources.tcl $(BUMP_DIR)/moved.def $(BUMP_DIR)/moved.toml
+	@if diff -q $(BUMP_SOURCES) $(BUMP_DIR)/moved.toml > /dev/null; then \
 	    echo "bump-sources-check-bad: FAIL the moved straps gave the same sources"; exit 1; \
 	fi
 	@echo "bump-sources-check-bad: the moved straps gave other sources, as they must"

@@ -1,13 +1,14 @@
 # Hold area and SLVT share of a layout
 
 FIGURES_LAYOUT ?= build/$(TOP)/6_repair.def
-FIGURES_BAD := tests/cases/figures_bad/figures_bad.def
-FIGURES_LOGS := build/netsim/figures
+FIGURES_BAD := $(SOURCE_DIR)tests/cases/figures_bad/figures_bad.def
+FIGURES_LOGS := build/netsim$(RELEASE_SUFFIX)/figures
 FIGURES_OPENROAD := openroad -no_splash -threads 1 -exit
 
 # Run one figure script on a layout: $(call figures_run,SCRIPT,LAYOUT,LOG)
+# The ECO's runs name a folder of their own as the layout folder, where the settings make their reports folder.
 figures_run = mkdir -p $(FIGURES_LOGS); \
-  CHECK_LAYOUT=$(2) $(FIGURES_OPENROAD) checks/$(1).tcl > $(3) 2>&1; status=$$?; \
+  $(if $(RELEASE_SUFFIX),FLOW_BUILD=$(FIGURES_LOGS) )CHECK_LAYOUT=$(2) $(FIGURES_OPENROAD) checks/$(1).tcl > $(3) 2>&1; status=$$?; \
   grep "^$(1):" $(3) || echo "$(1): no figures, see $(3)"; \
   [ $$status -eq 0 ] && grep -q "^$(1): PASS" $(3)
 
@@ -33,4 +34,4 @@ check-figures-bad:
 	@echo "check-figures-bad: both checks failed on the bad case, as they must"
 
 figures-case:
-	$(FIGURES_OPENROAD) tests/cases/figures_bad/make_case.tcl
+	$(FIGURES_OPENROAD) $(SOURCE_DIR)tests/cases/figures_bad/make_case.tcl

@@ -4,16 +4,18 @@
 # Usage: signoff/own_checks.sh TARGET...
 # Each target runs in make, with its log in OWN_CHECKS_LOGS (default build/signoff/checks). A failure whose target
 # signoff/pending lists, under a key without a colon, leaves the check open. A listed target that passes fails, because
-# its row must then go.
+# its row must then go. OWN_CHECKS_SUFFIX is added to each key, so that two releases' checks have rows of their own.
 set -u
 pending=${OWN_CHECKS_PENDING:-signoff/pending}
 logs=${OWN_CHECKS_LOGS:-build/signoff/checks}
+suffix=${OWN_CHECKS_SUFFIX:-}
 mkdir -p "$logs"
 
 passed=0
 open=0
 failed=0
 for target in "$@"; do
+    key="$target$suffix"
     log="$logs/$target.log"
     start=$(date +%s)
 
@@ -26,19 +28,19 @@ for target in "$@"; do
     seconds=$(( $(date +%s) - start ))
 
     # Judge it against the pending list
-    row=$(awk -v key="$target" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending")
+    row=$(awk -v key="$key" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending")
     if [ "$result" = pass ] && [ -z "$row" ]; then
         passed=$((passed + 1))
-        printf 'PASS  %-24s %5d s\n' "$target" "$seconds"
+        printf 'PASS  %-24s %5d s\n' "$key" "$seconds"
     elif [ "$result" = pass ]; then
         failed=$((failed + 1))
-        printf 'FAIL  %-24s %5d s  nothing fails under its pending row: remove the row\n' "$target" "$seconds"
+        printf 'FAIL  %-24s %5d s  nothing fails under its pending row: remove the row\n' "$key" "$seconds"
     elif [ -n "$row" ]; then
         open=$((open + 1))
-        printf 'OPEN  %-24s %5d s  [%s], see %s\n' "$target" "$seconds" "$row" "$log"
+        printf 'OPEN  %-24s %5d s  [%s], see %s\n' "$key" "$seconds" "$row" "$log"
     else
         failed=$((failed + 1))
-        printf 'FAIL  %-24s %5d s  see %s\n' "$target" "$seconds" "$log"
+        printf 'FAIL  %-24s %5d s  see %s\n' "$key" "$seconds" "$log"
         tail -n 5 "$log" | sed 's/^/        /'
     fi
 done

@@ -1,7 +1,7 @@
 # Engine row and clock latency figures for chip integration
 
 # Clock latency and port timing of each corner, on the parasitics of the last whole sign-off run
-LATENCY_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+LATENCY_SPEF_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: clock-latency engine-row
 clock-latency: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_latency_$(corner).txt)

@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS_DIR := build/views
+VIEWS_DIR := build/views$(RELEASE_SUFFIX)
 VIEWS_DB ?= $(FLOW_BUILD)/11_final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/$(FLOW_BLOCK).final.gds
 VIEWS_STREAM ?= $(FLOW_BUILD)/$(FLOW_BLOCK).stream
@@ -68,7 +68,7 @@ clean-views:
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 VIEWS_LAYOUT ?= $(FLOW_BUILD)/$(FLOW_BLOCK).final.def
 VIEWS_CHECK_MODES := func scan_shift
-VIEWS_BAD := tests/cases/views_bad
+VIEWS_BAD := $(SOURCE_DIR)tests/cases/views_bad
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 # $(call views_check_run,VIEWS,WORK)

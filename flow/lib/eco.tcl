@@ -41,7 +41,8 @@ global_route -start_incremental
 flow_tool_step repair_setup
 repair_design -max_utilization $flow(max_utilization)
 if {$mode eq ""} {
-    repair_timing -setup -setup_margin $flow(eco_setup_margin) -max_utilization $flow(max_utilization)
+    repair_timing -setup -setup_margin [flow_env FLOW_ECO_SETUP_MARGIN $flow(eco_setup_margin)] \
+        -max_utilization $flow(max_utilization)
 }
 set before [flow_instance_names]
 unset_dont_use $flow(hold_cells)

@@ -2,11 +2,17 @@
 
 source flow/lib/flow.tcl
 flow_setup
-flow_open 10_2_eco_capture
+flow_open [flow_env FLOW_FINAL_FROM 10_2_eco_capture]
 
 # Fill every gap in the rows
 # Fill cells carry only the rails, so they go in after routing. Decap cells would bring metal next to the wires.
-filler_placement $flow(fill_cells)
+# An ECO names its own fillers, so that they stand apart from the released ones.
+set fill_prefix [flow_env FLOW_FILL_PREFIX ""]
+if {$fill_prefix eq ""} {
+    filler_placement $flow(fill_cells)
+} else {
+    filler_placement -prefix $fill_prefix $flow(fill_cells)
+}
 global_connect
 check_placement -verbose
 
