@@ -11,12 +11,15 @@ description.
 
 Findings DR-01 to DR-16 come from that review. DR-17 to DR-20 were found on a
 second reading of the plan. Later work that changes the architecture gets the
-same review, and its findings are added to the table.
+same review, and its findings are added to the table. DR-21 to DR-27 come from
+the review of release 1.1, the output ReLU made as a functional ECO, for which
+the reviewer read the requirements and the whole plan with the change.
 
 The last column names the testbench run (workload, strips, backpressure,
-bist_fault, bist_busy, weights, ring, resets, tap) or the check that covers the
-case. Checks on the placed or routed netlist that are marked for the first full
-layout pass are run there.
+bist_fault, bist_busy, weights, ring, resets, tap, and for release 1.1
+relu and relu_resets) or the check that covers
+the case. Checks on the placed or routed netlist that are marked for the first
+full layout pass are run there. eco1-1 is the run record of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,70 @@ layout pass are run there.
        reset to 1, so only a 0 to 1 change after reset starts BIST.
      - resets (``rst_n`` with ``tck`` stopped and RUN high, then a strip
        checked)
+   * - DR-21
+     - An output clamp built as a NAND of OUT_RELU and the sum's sign, driving
+       eight ANDs after the saturation, adds two logic levels (about 70 to
+       80 ps at SS) on up to 128 output-register endpoints. Release 1.0 has
+       +54.4 ps there, so about -20 ps would be left. Copying the whole output
+       cone again would also discard the sized adder on which that slack was
+       measured.
+     - serious
+     - The clamp is folded into the saturating select, with OUT_RELU gating
+       the negative branch, so no level follows the sign, and the adder of
+       release 1.0 is kept.
+     - the ECO's own setup report at SS on the output registers (eco1-1)
+   * - DR-22
+     - On the filled, routed database every free site holds a filler, so the
+       copied cells have nowhere to be legalized, and a repair after the last
+       route leaves unrouted nets and the hold of the new scan hops unrepaired.
+     - serious
+     - Fillers are removed in a bounded region, and the new cells are placed
+       near their pins with all other cells fixed, then legalized. Repair, an
+       incremental route, repair on the routed parasitics and a second route
+       with antenna repair follow, and then the refill and the GDS.
+     - the ECO's detailed-route and sign-off routing reports, with no unrouted
+       net and no DRC marker (eco1-1)
+   * - DR-23
+     - A [frozen] table that keeps the placement of every cell not removed
+       fails on the first resized cell or removed filler.
+     - serious
+     - Every cell outside an explicit ECO list (new cells, resized cells,
+       removed and added fillers, each group with its reason) is frozen, and
+       the ECO's own targets bound the list.
+     - the frozen check of the ECO's sign-off run
+   * - DR-24
+     - Flops copied from the synthesized netlist have no scan pins. The new
+       QUANT3 bit is a ``ring_clk`` flop while most chains are ``clk`` only,
+       so stitching by length alone gives a ``clk`` to ``ring_clk`` to ``clk``
+       hop without a lockup latch, a hold race in shift.
+     - serious
+     - The copied flops are swapped to scan flops, each is stitched into the
+       nearest chain segment of its own clock, a lockup latch is added at any
+       change of clock, and the chain file is traced again.
+     - the chain check (lengths within 2%, lockups where the clock changes)
+       and the scan shift simulation on the ECO netlist
+   * - DR-25
+     - The clamp as first written ignored OUT_RELU, so every strip would have
+       been clamped.
+     - minor
+     - The negative branch of the select is gated by OUT_RELU.
+     - every release 1.0 testbench run passing unchanged on the patched RTL and
+       the ECO netlist (ID and IDCODE aside), in CI and in the ECO's sign-off;
+       relu, relu_resets
+   * - DR-26
+     - Nothing showed that the output with OUT_RELU clear equals that of
+       release 1.0.
+     - minor
+     - Every release 1.0 testbench run must pass unchanged on the patched RTL
+       and the ECO netlist, the ID and IDCODE values aside.
+     - every release 1.0 testbench run passing unchanged on the patched RTL and
+       the ECO netlist (ID and IDCODE aside), in CI and in the ECO's sign-off;
+       relu, relu_resets
+   * - DR-27
+     - Only the GDS was rebuilt, so the netlist, parasitics, timing models,
+       constraints, scan-chain definition and test access description handed
+       to chip test would still describe release 1.0.
+     - minor
+     - All of them are rebuilt from the ECO database and read back.
+     - the views read-back check on the views of release 1.1 (``make
+       views-check`` for the ECO)

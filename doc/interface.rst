@@ -7,6 +7,11 @@ on ``tck`` and the scan ports. This page gives everything that can be observed a
 these ports, so that you can write a testbench or a driver from it alone. Timing
 budgets and pin sides are in the specification.
 
+It covers releases 1.0 and 1.1. Release 1.1 adds an optional ReLU at the output,
+set for each strip by QUANT3 bit 24 (OUT_RELU), and changes the ID and IDCODE
+values. Every other port, register, value and timing is the same in both
+releases, and a value that belongs to one release alone is marked with it.
+
 Ports
 -----
 
@@ -73,9 +78,15 @@ and column *x*::
 otherwise), read as zero outside rows 0..H-1 and columns 0..W-1 of the strip.
 Weights are signed 8-bit. ``acc`` is a 32-bit signed sum, which cannot overflow.
 ``acc * M`` is a signed 48-bit product with ``M`` unsigned 16-bit, ``>>>`` is an
-arithmetic shift and ``S`` runs from 0 to 63. The final output channel is
-``layer3 + input``, saturated to -128..127, where ``input`` is the engine's own
-input pixel at the same row and column.
+arithmetic shift and ``S`` runs from 0 to 63. The final output channel adds
+the engine's own input pixel at the same row and column to layer 3's output::
+
+   out = sat8(layer3 + input)           release 1.0, and 1.1 with OUT_RELU clear
+   out = max(0, sat8(layer3 + input))   release 1.1 with OUT_RELU set
+
+``sat8`` saturates to -128..127. OUT_RELU is the value that the strip's START
+copied, so it holds for every output pixel of that strip. With OUT_RELU clear,
+release 1.1 gives the output of release 1.0 bit for bit.
 
 Strips follow each other without draining. A strip's rows never see another
 strip's rows.
@@ -91,6 +102,25 @@ set, and whenever no started strip is waiting for input. It can also fall while
 the input ring is full. The engine counts the columns and rows of each strip from
 its ``W`` and ``H``, so it always takes exactly ``W x H`` beats for a strip and
 then moves on to the next started strip.
+
+When no earlier strip is still taking input, a started strip takes its first
+beat at the eighth ``clk`` edge after the ``ring_clk`` edge that takes the data
+word of its START, and ``s_axis_tready`` rises at the seventh. The eight edges
+are two of the request synchronizer, three of the transfer receiver, one of the
+strip table and one of the port register, and the beat is taken at the next.
+If the request reaches the synchronizer inside its setup and hold window, the
+beat comes one edge later. In simulation it was the eighth edge at each of 80
+random phases of ``ring_clk`` against ``clk``.
+
+Each pixel is written into its ring slot as two 64-bit words after a cycle
+that loads the write holding register, so the input takes at most one beat in
+three ``clk`` cycles. With ``s_axis_tvalid`` held high, the first two beats are
+taken in consecutive cycles, the third after one cycle with ``s_axis_tready``
+low, and from then on ``s_axis_tready`` is high in one cycle of three
+(470 Mbeat/s at 1.41 GHz). No more than two beats are ever taken in consecutive
+cycles. A layer-1 read of the slot being written delays the next beat by one or
+two cycles. The layers take 72 cycles a pixel, so the input ring soon fills,
+and from then on the input follows the rate at which rows are released.
 
 ``s_axis_tuser`` must be high on the first beat of each strip and low otherwise,
 and ``s_axis_tlast`` high on the last beat of each row and low otherwise. A beat
@@ -165,20 +195,36 @@ Registers
 All registers are in the ``ring_clk`` domain. Values reach the datapath only
 through a start command or a weight word.
 
-======= =========== ====== ========== ==========================================
-Address Name        Access Reset      Contents
-======= =========== ====== ========== ==========================================
-0x00    ID          RO     0x48444301 Block identification
-0x01    CONTROL     WO     0          Commands, see below
-0x02    STATUS      RO     0          State and sticky errors, see below
-0x03    WIDTH       RW     128        Bits 7:0, strip width W, 1 to 128
-0x04    HEIGHT      RW     1          Bits 15:0, strip height H, 1 to 65,535
-0x05    QUANT1      RW     0x00000001 Layer 1: bits 15:0 M, bits 21:16 S
-0x06    QUANT2      RW     0x00000001 Layer 2: bits 15:0 M, bits 21:16 S
-0x07    QUANT3      RW     0x00000001 Layer 3: bits 15:0 M, bits 21:16 S
-0x08    WADDR       RW     0          Bits 7:0 word address, bits 9:8 layer 0 to 2
-0x09    WDATA       WO                Weight data, four writes a word
-======= =========== ====== ========== ==========================================
+======= =========== ====== ================ ==========================================
+Address Name        Access Reset            Contents
+======= =========== ====== ================ ==========================================
+0x00    ID          RO     0x48444301 (1.0) Block identification and release
+                           0x48444302 (1.1)
+0x01    CONTROL     WO     0                Commands, see below
+0x02    STATUS      RO     0                State and sticky errors, see below
+0x03    WIDTH       RW     128              Bits 7:0, strip width W, 1 to 128
+0x04    HEIGHT      RW     1                Bits 15:0, strip height H, 1 to 65,535
+0x05    QUANT1      RW     0x00000001       Layer 1: bits 15:0 M, bits 21:16 S
+0x06    QUANT2      RW     0x00000001       Layer 2: bits 15:0 M, bits 21:16 S
+0x07    QUANT3      RW     0x00000001       Layer 3: bits 15:0 M, bits 21:16 S, and
+                                            bit 24 OUT_RELU (1.1), see below
+0x08    WADDR       RW     0                Bits 7:0 word address, bits 9:8 layer 0 to 2
+0x09    WDATA       WO                      Weight data, four writes a word
+======= =========== ====== ================ ==========================================
+
+QUANT3 fields:
+
+===== ======== ====== ===== ======= =================================================
+Bits  Name     Access Reset Release Meaning
+===== ======== ====== ===== ======= =================================================
+15:0  M        RW     1     1.0     Layer-3 multiplier
+21:16 S        RW     0     1.0     Layer-3 shift
+24    OUT_RELU RW     0     1.1     Clamps each output channel of the strip at zero
+===== ======== ====== ===== ======= =================================================
+
+In release 1.0 bit 24 is not stored, so a write to it does nothing and it reads
+0. The other bits of QUANT3 that the table does not name read 0 in both
+releases.
 
 CONTROL bits, each acting when written with 1:
 
@@ -239,6 +285,14 @@ START is refused, with START_REF set, while BIST runs, while ``test_mode`` is se
 while another transfer is in flight, when four strips are already started and
 unfinished, and when WIDTH is 0 or above 128 or HEIGHT is 0.
 
+A START copies the registers as they stand at the ``ring_clk`` edge that takes
+its data word. In release 1.1 the copy includes OUT_RELU, so strips that follow
+each other with different settings each keep their own. ``ring_rst_n`` returns
+every register, OUT_RELU included, to its reset value, and a START after a ring
+reset therefore runs with OUT_RELU clear until QUANT3 is written again. A strip
+started before the ring reset keeps its copy. ``rst_n`` leaves the registers as
+they are and drops every started strip with its copy.
+
 CLEAR clears the sticky bits held in ``ring_clk`` at once and sends a clear to
 ``clk`` for STREAM_ERR. While another transfer is in flight the clear waits and
 is sent after it.
@@ -258,7 +312,8 @@ loads 0b0001.
 ============ ====== ====== ===============================================
 Instruction  Code   Length Data register
 ============ ====== ====== ===============================================
-IDCODE       0x1    32     0x10DC0001, captured in Capture-DR
+IDCODE       0x1    32     0x10DC0001 (1.0) or 0x20DC0001 (1.1), captured
+                           in Capture-DR
 MBIST_CTRL   0x8    1      Bit 0 RUN
 MBIST_STATUS 0x9    28     Captured status, shifted-in bits ignored
 SCAN_CFG     0xA    2      Bit 0 TEST_MODE, bit 1 REFUSED (capture only)
@@ -291,6 +346,17 @@ FAIL bit order, counting from bit 3: input ring slots 0 to 7, layer-1 ring slots
 0 to 5, layer-2 ring slots 0 to 7, then the weight memories of layers 1, 2 and 3.
 FAIL is valid while DONE is 1. DONE, RUNNING, REFUSED and FAIL are cleared at the
 next accepted start and by ``rst_n``.
+
+DONE, RUNNING and REFUSED reach the TAP through a two-flop synchronizer on
+``tck``, and FAIL is read through the synchronized DONE. ``rst_n`` clears all of
+them in ``clk`` at the third ``clk`` edge after it falls, so for two ``tck``
+periods after that edge a capture can still read DONE as 1 while FAIL already
+reads 0, which looks like a run that passed. If the synchronizer's first flop
+resolves late, this lasts one ``tck`` period longer. A capture more than three
+``clk`` cycles and three ``tck`` periods after ``rst_n`` falls (62.1 ns at the
+given clocks) reads the cleared status. In simulation the last capture that
+reads DONE as 1 comes 42.0 ns after the fall, against the bound of three
+``clk`` cycles and two ``tck`` periods (42.1 ns) there.
 
 SCAN_CFG.TEST_MODE sets ``test_mode``. A SCAN_CFG update while the engine is
 busy (a strip started or in flight, or BIST running) is refused. TEST_MODE then
@@ -349,6 +415,30 @@ Reset          Minimum   Effect
 edges, so they act two cycles after the pin falls and release two cycles after it
 rises. ``trst_n`` acts asynchronously.
 
+After ``rst_n`` rises, a START whose data word the ring takes before the first
+``clk`` edge after the rise is answered as dropped, and one taken after that
+edge starts its strip. Close to that edge either can happen. After
+``ring_rst_n`` rises, the first header can be taken at the third ``ring_clk``
+edge and its data word at the fourth. If you send a START as early as these
+rules allow, with ``s_axis_tvalid`` high, the first input beat is taken at the
+eighth ``clk`` edge after its data word, which gives these bounds:
+
+============== =============================== ===================================
+Reset          START frame                     First input beat, ``clk`` edges
+                                               after the pin rises
+============== =============================== ===================================
+``rst_n``      Header at the first, data word  13 to 20 (21 with a late
+               at the second ``ring_clk`` edge synchronizer)
+               after the rise
+``ring_rst_n`` Header at the third, data word  24 to 31 (32 with a late
+               at the fourth ``ring_clk`` edge synchronizer)
+               after the rise
+============== =============================== ===================================
+
+The spread comes from the phase of ``ring_clk`` against ``clk``. At power-up
+both rules apply. Simulation of 30 releases of each reset at random phases gave
+14 to 19 and 25 to 30 edges.
+
 At power-up the three resets must be asserted together, overlapping for at least
 the longest minimum length.
 ``test_mode`` selects the source of the other two resets, so they are unknown
@@ -371,4 +461,8 @@ START, weight word or CLEAR while   START and the weight word are refused; CLEAR
 a transfer is in flight             waits and follows.
 Two frames through one engine       Handled in ring order, one at a time.
 SCAN_CFG update and strip start     Free order; the host must keep them apart.
+QUANT3 write while a START is in    The strip keeps the QUANT3 value that its START
+flight to ``clk``                   copied; the write acts from the next START.
+``rst_n`` release and the data word Decided by which comes first, as given under
+of a START                          Resets.
 =================================== ===============================================

@@ -7,7 +7,7 @@ the bird's-eye-view feature map into which camera and radar features have been
 merged, one strip of up to 128 columns at a time. It runs three 3x3 convolution
 layers over the strip with dilation rates 1, 2 and 3 and adds its own input back
 to the result. Because the three rates share no factor, the stack has no
-gridding.
+gridding. Release 1.1 adds an optional ReLU at the output, set for each strip.
 
 Pixels enter on the west edge and leave on the east edge, one pixel of 16 INT8
 channels per 128-bit AXI4-Stream beat. The three layers run at the same time on
@@ -62,8 +62,8 @@ added, and the sum leaves on the output stream.
        port into the next ring
    * - ``residual_out``
      - 1
-     - Pipelined read of the input pixel, saturating add, AXI4-Stream master with
-       skid buffer
+     - Pipelined read of the input pixel, saturating add with the output ReLU
+       of release 1.1, AXI4-Stream master with skid buffer
    * - ``cfg_ring``
      - 1
      - Register-ring node in ``ring_clk``, configuration and status registers,
@@ -128,7 +128,8 @@ two or three stages, drains the 16 x P results while the next block runs. It
 applies the layer's multiplier M and shift S with rounding and ReLU as given in
 the HDC engine interface (Function). Layers 1 and 2 write their results into the
 next ring. Layer 3 passes its results to ``residual_out``, which adds the input
-pixel and saturates the sum to signed INT8.
+pixel and saturates the sum to signed INT8. In release 1.1 it also clamps the
+sum at zero for a strip started with OUT_RELU set (see Release 1.1).
 
 When W is not a multiple of P, the last block of a row is partial. A lane whose
 column is at or beyond W reads nothing, writes nothing and sends no beat.
@@ -314,7 +315,7 @@ taken.
      - From
      - To
      - Kind
-   * - Strip start with W, H, M and S
+   * - Strip start with W, H, M, S and, in release 1.1, OUT_RELU
      - ring_clk
      - clk
      - Handshake, data held
@@ -346,7 +347,8 @@ taken.
      - clk
      - tck
      - Held from before DONE rises until the next start, so DONE acts as the
-       request
+       request. ``rst_n`` clears FAIL before the TAP sees DONE fall, so for
+       that window the status is not valid (HDC engine interface, TAP)
    * - test_mode
      - tck
      - clk, ring_clk
@@ -425,8 +427,9 @@ without a read and is used in all simulations.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
-0x10DC0001. It starts BIST, reads its status and sets the scan configuration,
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and an IDCODE
+whose version field gives the release (see Release 1.1). It starts BIST, reads
+its status and sets the scan configuration,
 and it is live in all four modes. Its instructions and data registers are
 given in the HDC engine interface (TAP).
 
@@ -578,3 +581,134 @@ under the bumps. The bumps alternate VDD and VSS on a 50 um grid that starts
 
 The outline, macro positions, channel widths, pin positions, reserved bands and
 strap pitches are given in numbers in the HDC engine floorplan.
+
+Release 1.1
+-----------
+
+Release 1.1 adds an optional ReLU at the output, because the next stage of the
+NPU takes non-negative activations, and moves the revision. No port, clock,
+macro or other register changes, and neither does any throughput figure.
+
+================= ======================= ===================================
+Value             Release 1.0             Release 1.1
+================= ======================= ===================================
+QUANT3 bit 24     Not stored, reads 0     OUT_RELU, RW, reset 0
+ID                0x48444301              0x48444302
+IDCODE            0x10DC0001              0x20DC0001 (version field 2)
+================= ======================= ===================================
+
+START copies OUT_RELU with the rest of QUANT3, so the field applies to every
+output pixel of the strip that it was started with, and strips that follow each
+other with different settings each keep their own. With OUT_RELU set, each
+output channel is max(0, sat8(layer3 + input)). With it clear, the output is
+that of release 1.0, bit for bit. The field's behaviour under each reset is
+given in the HDC engine interface (Start and clear).
+
+Path of OUT_RELU
+~~~~~~~~~~~~~~~~
+
+The QUANT3 register of ``cfg_ring`` widens by one bit, and START carries it to
+``clk`` in a bit of the START payload that release 1.0 leaves unused. The strip
+slot keeps it beside M and S. From there it rides with layer 3's block
+descriptor, as M3 and S3 do on their way to the requantizer, through the fetch,
+compute, drain and lane stages, and leaves with each output pixel beside
+``out_first`` and ``out_last``. ``residual_out`` holds it with the pixel in its
+pixel buffer, so it reaches the saturating add with the strip that it belongs
+to. The new QUANT3 bit is a ``ring_clk`` flop and the other new flops are in
+``clk``.
+
+Output clamp
+~~~~~~~~~~~~
+
+Layer 3's output is 0 to 127 after its own ReLU and the input pixel is -128 to
+127, so the 9-bit sum lies between -128 and 254 and saturates only upward. Its
+sign is the last bit of the adder to settle. The clamp is therefore folded into
+the existing saturating select, and OUT_RELU (``relu`` below), which comes early
+from its register, gates the negative branch:
+
+====== ==============================================
+Bits   Output
+====== ==============================================
+6:0    ``sign ? (sum & ~relu) : (sum | overflow)``
+7      ``sign & ~relu``
+====== ==============================================
+
+``overflow`` is set when a non-negative sum exceeds 127. With ``relu`` clear
+this is the select of release 1.0, and with it set a negative sum gives zero.
+No logic level is added after the sign, and the adder of release 1.0 is kept.
+The residual add into the output register had +54.4 ps of setup slack at SS in
+release 1.0 (paths-1), but the ECO may resize the cells on which that was
+measured, so the ECO's own timing at SS is the figure that counts.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1 is made as a functional ECO on the routed database of release 1.0.
+The RTL, scripts and database of release 1.0 stay as they are, and ``make flow``
+still rebuilds exactly that database. The changes of release 1.1 to the RTL, the
+model and the testbench are patches in ``eco/`` that make applies to a copy of
+the sources (``make eco1-src``). The copy is synthesized by the project's recipe
+as the reference netlist for the equivalence check.
+
+The ECO changes as few cells as it can. A planner compares the released netlist
+with the reference netlist by bit-parallel random simulation, in which every
+register, port and macro output takes the same random words in both. The
+registers whose next state differs are the changed ones, and registers that
+only the reference holds are new. Register names match, and gate and net names
+do not.
+
+* The 256 output registers (``m_axis_tdata`` and ``spare_data``) keep their
+  released cones, adder and saturation. In each register's input cell the input
+  that must close when the channel clamps is found by simulation, and it is
+  taken through one new AND-OR gate of OUT_RELU and the channel's sign. The
+  sign is taken from the released adder, at the polarity that the gate needs
+  where the released netlist has it.
+* Every other new or changed register gets its whole cone copied from the
+  reference netlist, cut only at register, port and macro outputs. A net that
+  differs from a released one only under one decode (a ring read, a START)
+  would pass for it in random simulation, so no such net is matched. The ID
+  and QUANT3 read words, the START payload bit and the IDCODE capture bits
+  change only under such a decode, so the planner is told that they change.
+
+The planner applies its patch to the released netlist and compares every
+register with the reference netlist again before the layout is touched. The
+final proof is the equivalence check of the ECO netlist against the patched RTL.
+
+The layout stage then runs these steps in order:
+
+#. Apply the patch, and remove the cells of the old cones that are left without
+   a load. Upsize a released driver that takes three new loads or more.
+#. Place each new cell at the centre of the pins that it connects to, with each
+   input taken from the nearest branch of its buffer tree.
+#. Swap the new flops to scan flops, each on the clock leaf of the nearest flop
+   of its own clock. A new flop whose nearest flop of its clock lies farther
+   than 10 um is placed beside that flop.
+#. Remove the fillers within 1 um of each new or resized cell, and legalize
+   those cells with every other cell held in place.
+#. Stitch each new flop between two flops of its own clock, on the link with
+   the least detour or, within 15 um of that detour, on the shortest chain. No
+   chain changes clock, so no lockup latch is needed.
+#. Route the touched nets incrementally, then repair setup and hold on the
+   extracted parasitics in the functional mode and hold in each scan mode, each
+   round followed by an incremental route and an antenna check.
+#. Refill the rows, and write the database, netlist and GDS.
+
+The scan-chain definition is traced again from the ECO database, and the
+netlist, parasitics, timing models, constraints and test access description of
+release 1.1 are all built from it (``make RELEASE=1.1 views``).
+
+The ECO has its own sign-off configuration with the same locked limits and a
+[frozen] table whose start is the final layout of release 1.0. It keeps the
+ports, pins and pin order, the outline, the clock tree apart from the new
+sinks, the M8 and M9 wiring, and the placement of every cell outside an
+explicit ECO list. The list is written by the ECO's change report and names the
+removed cells, the resized and moved cells, the new flops and the clock leaves
+that take them. The frozen check does not compare fill cells. The ECO's own
+goals bound the numbers of cells added, removed, resized and moved. The ECO
+must pass in every mode with the same scan, hold-area, SLVT, IR and throughput
+checks, with the netlist BIST and scan shift simulations run on the ECO netlist
+and its chain file, and with equivalence proved between the ECO netlist and the
+patched RTL. Every release 1.0 testbench run must pass unchanged on the patched
+RTL and on the ECO netlist, the ID and IDCODE values aside, which shows that the
+output with OUT_RELU clear is that of release 1.0. ``make signoff`` runs the
+sign-off of release 1.0 and then that of the ECO.

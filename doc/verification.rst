@@ -52,6 +52,26 @@ Run                              Covers
                                  and starts.
 ================================ ===========================================================
 
+Release 1.1 adds two runs, which run on the patched copy of the repository
+with every run above. The sign-off command takes at most twelve runs of a
+testbench, so each new run covers two groups of cases.
+
+================================ ===========================================================
+Run                              Covers
+================================ ===========================================================
+``relu``                         QUANT3 with OUT_RELU written and read back, by broadcast too,
+                                 its reset value and its clearing by ``ring_rst_n``; eight
+                                 strips back to back with OUT_RELU alternating under random
+                                 output backpressure, each output checked; QUANT3 written
+                                 while a strip runs, which must leave that strip unchanged.
+``relu_resets``                  ``rst_n`` alone and ``ring_rst_n`` alone in mid-strip with
+                                 OUT_RELU set, and the strip after each; ID through the ring
+                                 and IDCODE through the TAP, after each reset too.
+================================ ===========================================================
+
+The release 1.0 runs must pass unchanged on release 1.1 with OUT_RELU clear,
+apart from the ID and IDCODE values that they expect.
+
 The throughput figure is the cycle count from the first to the last output beat
 of the workload strip, divided by the beats less one. Its limit at ``P`` = 2 is
 72.1 cycles, and ``make bench-p1`` and ``make bench-p3`` run the workload and a
@@ -77,11 +97,11 @@ released at the next falling ``clk`` edge, up to one ``clk`` period later. The
 transfer was in flight during the reset, so STATUS must show DROPPED. Its effect
 is unknown, so a second pulse clears any strip that it may have left.
 
-Note that the description fixes the first input beat after a release only from
-below. After ``rst_n`` no strip waits for input, and a new START reaches ``clk``
-in about 20 ns, a figure given only roughly. For the same reason a START taken
-after the pin rises, but before the release has acted, has no stated outcome,
-and the run does not judge one.
+The interface description also bounds the first input beat after a release
+from above and gives the outcome of a START whose data word meets the release
+of ``rst_n`` (Resets), and it bounds how long MBIST_STATUS can still read DONE
+after ``rst_n`` falls (TAP). These were measured in separate simulations of the
+release 1.0 RTL. The ``resets`` run does not yet check them.
 
 The ``bist_fault`` run pulses ``rst_n`` for 20 ns after its BIST and requires the
 whole of MBIST_STATUS to read zero. The ``tap`` run does the same after a BIST

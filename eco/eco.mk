@@ -8,7 +8,7 @@ ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).synth.v
 # Patched copy of the sources
 # The patches apply to a copy, so the release 1.0 sources stay as they are and make keeps rebuilding 1.0.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort design.json $(shell find rtl tb model -type f 2>/dev/null))
+ECO_COPIED := $(sort design.json $(shell find rtl tb model tests/cases -type f 2>/dev/null))
 ECO_SRC_STAMP := $(ECO_DIR)/src.sha256
 
 $(eval $(call content_stamp,$(ECO_SRC_STAMP),$(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk eco/design_json.py,))
@@ -16,8 +16,9 @@ $(eval $(call content_stamp,$(ECO_SRC_STAMP),$(ECO_PATCHES) $(ECO_COPIED) eco/ec
 $(ECO_DESIGN): $(ECO_SRC_STAMP)
 	@echo "eco: patching a copy of the sources in $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
 	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
@@ -39,22 +40,24 @@ ECO_PLAN := $(ECO_LAYOUT)/eco1.plan.tcl
 ECO_ENV := FLOW_BUILD=$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_PLAN=$(ECO_PLAN)
 ECO_THREADS ?= $(FLOW_ROUTE_THREADS)
 
-# Registers whose whole input cone is copied
-# Their change shows only under one decode (a ring read of ID or QUANT3, a START, the IDCODE capture), which random
-# words seldom open, so no net of the released design is trusted to stand in for a part of their cones.
+# Output registers clamped at their select, and registers taken as changed by name
+# Every other new or changed register gets its whole input cone copied, cut only at register, port and macro
+# outputs. The listed registers change only under one decode (a ring read of ID or QUANT3, a START, the IDCODE
+# capture), which random words seldom open, so the planner would not see them change.
 ECO_WHOLE_CONES := u_cfg_ring.ring_out_data[0]* u_cfg_ring.ring_out_data[1]* u_cfg_ring.ring_out_data[24]* \
     u_cfg_ring.hold_payload[90]* u_cfg_ring.out_relu_reg* u_tap.dr_shift[28]* u_tap.dr_shift[29]*
 
 # Plan the patch from the released netlist and the patched one
 ECO_PLAN_STAMP := $(ECO_LAYOUT)/eco1.plan.sha256
-$(eval $(call content_stamp,$(ECO_PLAN_STAMP),$(ECO_BASE_NETLIST) $(ECO_SYNTH_NETLIST) flow/lib/eco_plan.py flow/lib/eco_netlist.py eco/eco.mk,$(ECO_WHOLE_CONES)))
+ECO_CLAMPED := u_residual_out.m_axis_tdata u_residual_out.spare_data
+$(eval $(call content_stamp,$(ECO_PLAN_STAMP),$(ECO_BASE_NETLIST) $(ECO_SYNTH_NETLIST) flow/lib/eco_plan.py flow/lib/eco_netlist.py,$(ECO_WHOLE_CONES) $(ECO_CLAMPED)))
 $(ECO_PLAN_STAMP): | $(ECO_BASE_NETLIST) eco1-synth
 
 $(ECO_PLAN): $(ECO_PLAN_STAMP)
 	@mkdir -p $(ECO_LAYOUT)/reports
 	python3 flow/lib/eco_plan.py --base $(ECO_BASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 	    --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --fixed scan_en=0 --words 8192 \
-	    --clamp u_residual_out.m_axis_tdata --clamp u_residual_out.spare_data \
+	    $(foreach bus,$(ECO_CLAMPED),--clamp $(bus)) \
 	    $(foreach register,$(ECO_WHOLE_CONES),--whole '$(register)') --tcl $@ --report $(ECO_LAYOUT)/reports/eco1.plan.rpt
 
 # Stages, each redone when its script, settings or the stage before it change
@@ -86,7 +89,7 @@ $(ECO_LAYOUT)/5_repair_capture.odb: $(ECO_LAYOUT)/4_repair_shift.odb
 
 # Fill again, and write the final database, layout and netlist under the release 1.0 names
 $(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT)/11_final.sha256 $(ECO_LAYOUT)/5_repair_capture.odb
-	$(ECO_ENV) FLOW_FINAL_FROM=5_repair_capture FLOW_FILL_PREFIX=ECO1_FILLER_ $(call pnr_run,flow/lib/final.tcl,$(ECO_LAYOUT)/logs/11_final.log)
+	$(ECO_ENV) FLOW_FINAL_FROM=5_repair_capture FLOW_FILL_PREFIX=FILLER_ECO1_ $(call pnr_run,flow/lib/final.tcl,$(ECO_LAYOUT)/logs/11_final.log)
 
 $(ECO_LAYOUT)/$(FLOW_BLOCK).final.gds: $(ECO_LAYOUT)/11_final.odb flow/lib/gds.py
 	set -o pipefail; klayout -zz -rd stream_list=$(ECO_LAYOUT)/$(FLOW_BLOCK).stream -r flow/lib/gds.py 2>&1 | \

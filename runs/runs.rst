@@ -23,7 +23,7 @@ power-1   sign-off (9)  not run       not run      not run   none       not run 
 signoff-1 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-2 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-signoff-4 PASS (9)      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-4 PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
@@ -65,13 +65,17 @@ every mode at SS, TT and FF. The hold miss is in scan shift.
 (9) The sign-off power and IR checks alone on the layout of route-2: 161.7 mW and
 1.36% drop at the BIST workload, 65.4 mW and 0.70% at the functional one.
 
-``runs/signoff.csv`` holds the main figures of the last recorded whole run
-(signoff-2), with the bench figures renewed after signoff-4. The sign-off command writes it with ``--record`` and holds later
-whole runs to it within 2%.
-
-(9) The sign-off command gave SIGNOFF PASS, but the functional workload's power
+(10) The sign-off command gave SIGNOFF PASS, but the functional workload's power
 run of ``make signoff`` stopped on its fixed window, which the testbench clock
 fix had moved. The layout is byte for byte that of signoff-3.
+
+The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
+later whole runs to it within 2%. The file was last written by the bench-only
+run with ``--record`` that followed signoff-4, on the testbench that prints the
+functional power window (see signoff-4). That run renewed the cycles a pixel
+(71.93) and added the window's two figures. Its other 14 figures are those that signoff-2, the last whole run with
+``--record``, wrote. signoff-3 and signoff-5 were held to the file and did not
+write it.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and

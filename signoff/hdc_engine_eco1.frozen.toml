@@ -1,6 +1,6 @@
 # HDC engine release 1.1 cells that the ECO changes
 # Written by flow/lib/eco_changes.py from the ECO's final layout against release 1.0's. Fill cells are
-# not compared by the frozen check, so they are not listed.
+# not compared by the frozen check, so they are not listed, and neither are cells resized in place.
 
 [frozen]
 except = [
@@ -29,77 +29,33 @@ except = [
     "_165504_",
     "_166010_",
     "rebuffer61",
-    # Released cells that the ECO resized or that the legalizer or repair moved
-    "_099016_",
-    "_099017_",
+    # Released cells that were resized and moved by the legalizer or by repair
     "_099356_",
-    "_099365_",
-    "_109052_",
-    "_123731_",
-    "_123766_",
-    "_123859_",
-    "_123943_",
-    "_123974_",
-    "_123975_",
-    "_123978_",
-    "_123984_",
-    "_124002_",
-    "_124004_",
-    "_124043_",
-    "_124045_",
-    "_124074_",
-    "_124077_",
-    "_152627_",
-    "_152631_",
     "_160632_",
-    "_160668_",
-    "_160723_",
-    "_165522_",
-    "_165555_",
-    "_165567_",
-    "_167148_",
     "_167354_",
-    "_167396_",
+    "_167401_",
+    "_167403_",
     "_167408_",
-    "_168303_",
-    "_168323_",
-    "_168772_",
-    "_168787_",
-    "hold17336",
-    "hold18014",
-    "hold18110",
-    "hold18112",
-    "hold19357",
-    "hold19978",
     "input8985",
     "rebuffer14496",
-    "rebuffer14511",
     "rebuffer14521",
-    "rebuffer14549",
-    "rebuffer15457",
-    "rebuffer1840",
-    "rebuffer2216",
-    "rebuffer2220",
     "rebuffer23421",
     "rebuffer5457",
     "rebuffer5464",
-    "rebuffer5465",
     "rebuffer5474",
     "rebuffer6663",
     "rebuffer6664",
     "rebuffer6736",
     "rebuffer6738",
     "rebuffer7005",
-    "rebuffer7006",
     "rebuffer7007",
-    "rebuffer7518",
-    "rebuffer7538",
+    "rebuffer7022",
+    "rebuffer8356",
     "rebuffer8357",
-    "remap12655",
-    "remap13061",
-    "remap16905",
-    "u_cfg_ring.frame_address[0]$_DFFE_PP_",
-    # New flops, the new sinks of the clock tree, and the leaves that take them
+    "u_cfg_ring.frame_address[2]$_DFFE_PP_",
+    "u_cfg_ring.u_transfer.strip_start$_SDFF_PP0_",
+    "u_residual_out.pix_input[1][66]$_DFFE_PP_",
+    # New flops, the new sinks of the clock tree
     "u_cfg_ring.out_relu_reg$_SDFFE_PP0P_",
     "u_layer3.g_relu.compute_relu$_DFFE_PP_",
     "u_layer3.g_relu.drain_relu$_DFFE_PP_",
@@ -113,14 +69,4 @@ except = [
     "u_scheduler.table_relu[1]$_DFFE_PP_",
     "u_scheduler.table_relu[2]$_DFFE_PP_",
     "u_scheduler.table_relu[3]$_DFFE_PP_",
-    "clkbuf_leaf_124_clk",
-    "clkbuf_leaf_125_clk",
-    "clkbuf_leaf_129_clk",
-    "clkbuf_leaf_133_clk",
-    "clkbuf_leaf_159_clk",
-    "clkbuf_leaf_170_clk",
-    "clkbuf_leaf_174_clk",
-    "clkbuf_leaf_176_clk",
-    "clkbuf_leaf_194_clk",
-    "clkbuf_leaf_5_ring_clk",
 ]

@@ -31,12 +31,13 @@ layers = ["M8", "M9"]
 reason = "release 1.1 changes only the cones of the output ReLU and the revision registers, together with their scan stitching, sizing and fill, on the routed release 1.0 database, and the M8 and M9 supply grid is not touched"
 
 # Size of the ECO
-# The patch adds about 290 cells (the cones of 13 new registers, the clamp gates of 16 channels and the copied cones
-# of 7 changed registers), removes the two dozen cells that the moved register inputs leave without load, and
-# resizes a few dozen drivers in repair. The bounds keep a quarter over that, so a change that spreads further fails.
+# The patch adds about 365 cells (the whole cones of 13 new and 7 changed registers, the clamp gates of 16 channels
+# and a few repair cells), removes the two dozen cells that the moved register inputs leave without load, and resizes
+# some 70 drivers, in the patch and in repair. The bounds keep a quarter over that, so a change that spreads further
+# fails.
 [[goal]]
 figure = "cells_added"
-max = 360
+max = 460
 
 [[goal]]
 figure = "cells_removed"
@@ -44,11 +45,11 @@ max = 30
 
 [[goal]]
 figure = "cells_resized"
-max = 85
+max = 90
 
 [[goal]]
 figure = "cells_moved"
-max = 30
+max = 32
 
 # Modes
 

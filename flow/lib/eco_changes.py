@@ -10,7 +10,7 @@ parser.add_argument("--eco", required=True, help="final DEF of the ECO")
 parser.add_argument("--netlist", required=True, help="final netlist of the ECO")
 parser.add_argument("--report", required=True)
 parser.add_argument("--frozen", required=True, help="sign-off include with the list of cells that may change")
-parser.add_argument("--physical", default="FILLER*,ECO1_FILLER*,TAPCELL*", help="name patterns of physical cells")
+parser.add_argument("--physical", default="FILLER*,TAPCELL*", help="name patterns of physical cells")
 arguments = parser.parse_args()
 
 
@@ -100,18 +100,19 @@ def toml_list(names):
 
 
 # Write the sign-off's list of the cells that may change
-# Names are the sign-off's, without escapes. The new cells carry the ECO's prefix or a register name, and the
-# repair's buffers their own names, so each is listed by name.
+# The frozen check compares the places of the released cells and the sinks of the clock tree, and fails on a name
+# that matches no change, so the list holds the removed and moved cells and the new flops. Cells resized in place and
+# new cells other than flops change neither, and stand in the change report alone.
 with open(arguments.frozen, "w") as stream:
     stream.write("# HDC engine release 1.1 cells that the ECO changes\n")
     stream.write("# Written by flow/lib/eco_changes.py from the ECO's final layout against release 1.0's. Fill cells are\n")
-    stream.write("# not compared by the frozen check, so they are not listed.\n\n")
+    stream.write("# not compared by the frozen check, so they are not listed, and neither are cells resized in place.\n\n")
     stream.write("[frozen]\nexcept = [\n")
     stream.write("    # Cells of the old cones that no longer drive anything, taken out\n")
     stream.write(toml_list(removed))
-    stream.write("    # Released cells that the ECO resized or that the legalizer or repair moved\n")
-    stream.write(toml_list(sorted(set(resized) | set(moved))))
-    stream.write("    # New flops, the new sinks of the clock tree, and the leaves that take them\n")
-    stream.write(toml_list(new_flops + leaves))
+    stream.write("    # Released cells that were resized and moved by the legalizer or by repair\n")
+    stream.write(toml_list(moved))
+    stream.write("    # New flops, the new sinks of the clock tree\n")
+    stream.write(toml_list(new_flops))
     stream.write("]\n")
 log(f"wrote {arguments.report} and {arguments.frozen}")

@@ -21,7 +21,7 @@ def parse_arguments():
     parser.add_argument("--clamp", action="append", default=[],
                         help="output register bus (prefix) whose load from the residual sum is gated by the clamp")
     parser.add_argument("--whole", action="append", default=[],
-                        help="register whose cone is copied whole, cut only at registers, ports and macros (a final '*' for any suffix)")
+                        help="register taken as changed although random words show no change (a final '*' for any suffix)")
     parser.add_argument("--tcl", required=True, help="patch script to write")
     parser.add_argument("--report", required=True)
     return parser.parse_args()
@@ -94,6 +94,20 @@ for net, word in base_sim.values.items():
         continue
     by_word.setdefault(word, net)
 log(f"{len(by_word)} distinct net words in the routed netlist")
+
+
+def trivial_patched(net):
+    """A net of the patched netlist that only carries a register, port or macro output, through buffers and inverters."""
+    while True:
+        driver = patched.driver.get(net)
+        if driver is None:
+            return True
+        master, connections = patched.cells[driver[0]]
+        if master in sequential or functions.get(master, {}).get(driver[1]) is None:
+            return True
+        if not master.startswith(("BUF", "HB", "INV", "CKINV")):
+            return False
+        net = connections["A"]
 
 
 def trivial(net):
@@ -184,13 +198,16 @@ def constant(value):
 def place_of(patched_net, whole=False):
     """The net of the routed design that carries a net of the patched netlist, made where needed.
 
-    In a whole cone only register, port and macro outputs are taken from the routed design, because a decode that
-    the random words never open could otherwise pass for another net.
+    In a whole cone only register, port and macro outputs are taken from the routed design, because a function that
+    differs from another only under a decode that the random words never open would pass for it. Only the clamp's
+    datapath nets, which the random words set apart, are matched by their words.
     """
     key = (patched_net, whole)
     if key in mapped:
         return mapped[key]
     words = by_word_trivial if whole else by_word
+    if whole and not trivial_patched(patched_net):
+        words = {}
     driver = patched.driver.get(patched_net)
     if driver is not None:
         name, pin = driver
@@ -331,7 +348,7 @@ def pixel_relu():
         relu_patched = find_patched(selected("pix_relu", None))
         if relu_patched is None:
             raise SystemExit("eco_plan: no net of the patched netlist carries the pixel's OUT_RELU")
-        clamp_nets["relu"] = place_of(relu_patched)
+        clamp_nets["relu"] = place_of(relu_patched, True)
     return clamp_nets["relu"]
 
 
@@ -450,7 +467,7 @@ def whole_cone(register):
 for register in new:
     master, connections = patched.cells[patched_registers[register]]
     q_pin = "QN" if "QN" in connections else "Q"
-    copied = {"D": place_of(connections["D"], whole_cone(register)), q_pin: mapped[connections[q_pin]]}
+    copied = {"D": place_of(connections["D"], True), q_pin: mapped[connections[q_pin]]}
     clock_driver = patched.driver.get(connections["CLK"])
     clock = connections["CLK"] if clock_driver is None else clean(clock_driver[0])
     new_cell(master, copied, name=register)
@@ -466,8 +483,11 @@ for register in changed:
         if clamp_register(register, patched_sim.value(connections["D"])):
             clamped += 1
             continue
-        log(f"{register}: no select input of its own gives the clamp, so its cone is copied")
-    reconnect.append((register, "D", place_of(connections["D"], whole_cone(register))))
+        # Copy the clamped select, cut at the released adder's nets, which the random words set apart
+        log(f"{register}: no select input of its own gives the clamp, so its select is copied")
+        reconnect.append((register, "D", place_of(connections["D"], False)))
+        continue
+    reconnect.append((register, "D", place_of(connections["D"], True)))
 log(f"{clamped} output registers clamped at their select")
 
 # Apply the plan to the routed netlist and compare every register with the patched netlist again
