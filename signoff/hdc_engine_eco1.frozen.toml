@@ -30,31 +30,29 @@ except = [
     "_166010_",
     "rebuffer61",
     # Released cells that were resized and moved by the legalizer or by repair
-    "_099356_",
-    "_160632_",
+    "_160668_",
     "_167354_",
+    "_167392_",
     "_167401_",
     "_167403_",
     "_167408_",
-    "input8985",
-    "rebuffer14496",
     "rebuffer14521",
-    "rebuffer23421",
+    "rebuffer14549",
+    "rebuffer2221",
     "rebuffer5457",
     "rebuffer5464",
     "rebuffer5474",
-    "rebuffer6663",
     "rebuffer6664",
     "rebuffer6736",
     "rebuffer6738",
     "rebuffer7005",
     "rebuffer7007",
     "rebuffer7022",
-    "rebuffer8356",
+    "rebuffer7538",
     "rebuffer8357",
+    "remap16905",
     "u_cfg_ring.frame_address[2]$_DFFE_PP_",
     "u_cfg_ring.u_transfer.strip_start$_SDFF_PP0_",
-    "u_residual_out.pix_input[1][66]$_DFFE_PP_",
     # New flops, the new sinks of the clock tree
     "u_cfg_ring.out_relu_reg$_SDFFE_PP0P_",
     "u_layer3.g_relu.compute_relu$_DFFE_PP_",

@@ -8,13 +8,14 @@ set eco1(plan) [flow_env ECO_PLAN build/eco1/layout/eco1.plan.tcl]
 set eco1(prefix) eco1
 
 # Drivers
-# A released driver that takes this many new loads or more is upsized one step.
+# A released driver that takes this many new loads or more is upsized in proportion to its loads.
 set eco1(upsize_loads) 3
 
 # Placement window
-# Fillers are taken out only within this distance of each new cell's target, so the legalizer finds room next to
-# the pins and nowhere else.
+# Fillers are taken out only within these distances of each new cell's target and of each resized cell, so that the
+# legalizer finds room next to the pins and nowhere else.
 set eco1(window) 1.0
+set eco1(resize_window) 3.0
 
 # Scan stitch
 # A new flop joins a chain between two flops of its own clock. Among the links within the detour bound of the best

@@ -207,20 +207,39 @@ dict for {name count} $new_loads {
         if {![regexp {^([A-Z0-9]+)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family size suffix corner]} {
             continue
         }
-        foreach larger {2 3 4 5 6 8 10 12} {
+        # Keep port buffers as they are, since the port timing and the models hold them next to their pins
+        set port_buffer 0
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                set port_buffer 1
+            }
+        }
+        if {$port_buffer} {
+            continue
+        }
+        # Scale the drive with the loads, to the next size the family has, or its largest
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set aim [expr {$size * double($loads) / max(1, $loads - $count)}]
+        set bigger ""
+        foreach larger {2 3 4 5 6 8 10 12 16} {
             if {$larger <= $size} {
                 continue
             }
-            set bigger [$db findMaster ${family}x$larger$suffix$corner]
-            if {$bigger ne "NULL"} {
-                $driver swapMaster $bigger
-                lappend resized $driver
-                foreach other [$driver getITerms] {
-                    touch [$other getNet]
+            set candidate [$db findMaster ${family}x$larger$suffix$corner]
+            if {$candidate ne "NULL"} {
+                set bigger $candidate
+                if {$larger >= $aim} {
+                    break
                 }
-                flow_log "$stage: [plain_name [$driver getName]] from $master to [$bigger getName] for $count new loads"
-                break
             }
+        }
+        if {$bigger ne ""} {
+            $driver swapMaster $bigger
+            lappend resized $driver
+            foreach other [$driver getITerms] {
+                touch [$other getNet]
+            }
+            flow_log "$stage: [plain_name [$driver getName]] from $master to [$bigger getName] for $count new of $loads loads"
         }
     }
 }
@@ -435,12 +454,16 @@ set added [lmap name [dict keys $new_names] {$block findInst $name}]
 set fillers_removed {}
 set window [flow_dbu $eco1(window)]
 set boxes {}
-foreach inst $resized {
-    dict set targets [$inst getName] [centre $inst]
-}
 dict for {name point} $targets {
     lassign $point x y
     lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+}
+# A resized cell grows in place, so its window is wider, to let it stay where it stands
+set resize_window [flow_dbu $eco1(resize_window)]
+foreach inst $resized {
+    lassign [centre $inst] x y
+    lappend boxes [list [expr {$x - $resize_window}] [expr {$y - $resize_window}] \
+        [expr {$x + $resize_window}] [expr {$y + $resize_window}]]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {

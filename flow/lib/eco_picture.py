@@ -15,10 +15,10 @@ from unit_picture import layer_properties, read_def, read_lef_sizes  # noqa: E40
 KINDS = [
     ("added", "#d62728", "added cells"),
     ("resized", "#ff7f0e", "resized or moved cells"),
-    ("removed", "#1f77b4", "removed cells (their old place)"),
+    ("removed", "#1f77b4", "removed cells, old place"),
 ]
 MARK = 1.6
-LEGEND_WIDTH = 95.0
+LEGEND_WIDTH = 105.0
 
 
 def log(message):
