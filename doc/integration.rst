@@ -168,15 +168,15 @@ the chain to the chip TAP. ``tck``, ``tms`` and ``trst_n`` are shared. Each
 engine has a 4-bit instruction register and captures 0b0001 in Capture-IR, so
 the instruction path through the eight engines is 32 bits long.
 
-============ ====== ==========================================
+============ ====== ===========================================
 Instruction  Code   Data register
-============ ====== ==========================================
-IDCODE       0x1    32 bits, 0x10DC0001
+============ ====== ===========================================
+IDCODE       0x1    32 bits, 0x10DC0001 (1.0), 0x20DC0001 (1.1)
 MBIST_CTRL   0x8    1 bit, RUN
 MBIST_STATUS 0x9    28 bits, DONE, RUNNING, REFUSED and FAIL
 SCAN_CFG     0xA    2 bits, TEST_MODE and REFUSED
 BYPASS       0xF    1 bit
-============ ====== ==========================================
+============ ====== ===========================================
 
 All engines return the same IDCODE, so you tell them apart by their position
 in the chain. ``tdo`` changes on the falling edge of ``tck``.

@@ -15,3 +15,19 @@ hdc_engine,setup_slack_ns,0.031055
 hdc_engine,synth_cells,90640
 hdc_engine,timed_endpoints,170084
 hdc_engine,wire_length_um,758306
+hdc_engine_eco1,bench_cycles_per_pixel,71.93
+hdc_engine_eco1,bench_workload_from_ns,14197.9
+hdc_engine_eco1,bench_workload_to_ns,86988.8
+hdc_engine_eco1,cell_area_um2,15807
+hdc_engine_eco1,core_area_um2,56534.9
+hdc_engine_eco1,die_area_um2,58129
+hdc_engine_eco1,excepted_endpoints,986
+hdc_engine_eco1,exceptions,24
+hdc_engine_eco1,hold_slack_ns,0.007609
+hdc_engine_eco1,max_delays_ns,0.709
+hdc_engine_eco1,period_ns,0.709
+hdc_engine_eco1,power_mw,161.745
+hdc_engine_eco1,setup_slack_ns,0.02075
+hdc_engine_eco1,synth_cells,90681
+hdc_engine_eco1,timed_endpoints,170190
+hdc_engine_eco1,wire_length_um,763621
