@@ -194,6 +194,12 @@ Layer-1 stage valid bit stuck at 1        Layer 1's drain ends well within a blo
 (seed 2)                                  products never reach a drain copy.
 ========================================= ========================================================
 
+On the patched RTL of release 1.1, the sign-off command's default draw caught 28
+of 30 and 19 of 20 (eco1-1). Its three survivors are the first three in the
+table above. None of the draw fell in the logic that release 1.1 changed, which
+the ``relu`` and ``relu_resets`` runs and the equivalence proof of the ECO
+netlist hold instead.
+
 The reads of MBIST_STATUS after ``rst_n`` in the ``bist_fault`` and ``tap``
 runs cannot catch the collar mutant for the reason given. A copy of the RTL in
 which that collar keeps its fail bit through ``rst_n`` passes both runs, and so
