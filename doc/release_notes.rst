@@ -1,6 +1,52 @@
 HDC engine release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds an optional ReLU at the output and moves the revision. With
+QUANT3 bit 24 (OUT_RELU) set when a strip is started, each output channel of
+that strip is max(0, sat8(layer3 + input)). With it clear, the output is that of
+release 1.0, bit for bit. ID reads 0x48444302 and IDCODE 0x20DC0001. No port,
+clock, macro, other register, outline, pin or power strap changes, and the
+throughput figures are those of release 1.0.
+
+The release was made as a functional ECO on the routed database of release 1.0.
+The RTL, model and testbench changes are patches in ``eco/``, applied to a copy
+of the sources, and the ECO script placed 364 new cells, took 24 out, resized 69
+and moved 23, within windows of 1 to 3 um around the change. The 13 new flops
+were stitched into chain segments of their own clocks. The ECO's own sign-off
+configuration keeps the ports, pins, outline, placement, clock tree and the M8
+and M9 wiring of release 1.0 outside the ECO's list, and bounds that list.
+
+.. image:: images/eco1.png
+   :width: 640
+   :alt: The ECO's cells on the engine: new cells near the residual add, the scheduler and the register ring
+
+The ECO's sign-off run eco1-1 (commit 769c47e) gave SIGNOFF PASS: setup +20.75
+ps at SS and hold +7.6 ps at FF in every mode, equivalence of the ECO netlist
+to the patched RTL proved, and the release 1.0 testbench runs passing unchanged
+on the patched RTL and the ECO netlist, the ID and IDCODE values aside. The
+project's own checks passed on the same layout. The whole run of both releases
+from a clean checkout is named in the run table.
+
+You build release 1.1's views, and read them back, with::
+
+   make eco1-src
+   make RELEASE=1.1 views
+   make RELEASE=1.1 views-check
+
+They go to ``build/views-1.1`` under the names of the table below. Release 1.0's
+views stay as they were, built by ``make views`` in ``build/views``.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The output registers lost 34 ps of setup slack to the clamp (+20.7 ps at SS,
+  from +54.4), and they are now the design's worst paths.
+* No mutant of the sign-off draw fell in the changed logic. The ``relu`` and
+  ``relu_resets`` runs and the equivalence proof hold it.
+
 Release 1.0
 -----------
 

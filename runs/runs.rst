@@ -25,6 +25,7 @@ signoff-2 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0       
 signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-4 PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+eco1-1    PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -69,14 +70,20 @@ every mode at SS, TT and FF. The hold miss is in scan shift.
 run of ``make signoff`` stopped on its fixed window, which the testbench clock
 fix had moved. The layout is byte for byte that of signoff-3.
 
+(11) Release 1.1, the functional ECO on the layout of signoff-5: the ECO's own
+sign-off run (``signoff/hdc_engine_eco1.toml``) on commit 769c47e, every mode
+at SS, TT and FF, with the command's own extraction.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
 functional power window (see signoff-4). That run renewed the cycles a pixel
 (71.93) and added the window's two figures. Its other 14 figures are those that signoff-2, the last whole run with
 ``--record``, wrote. signoff-3 and signoff-5 were held to the file and did not
-write it.
+write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
+by eco1-1.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 (the time of the CI run).
+ci-1 (the time of the CI run). eco1-1 also holds the runs of the ECO that
+failed on the way to it.
