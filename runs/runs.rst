@@ -85,5 +85,5 @@ by eco1-1.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 (the time of the CI run). eco1-1 also holds the runs of the ECO that
+ci-1 and ci-2 (the time of the CI run, ci-2 with release 1.1). eco1-1 also holds the runs of the ECO that
 failed on the way to it.
