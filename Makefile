@@ -168,7 +168,7 @@ test-eco-function: test-eco-src test-function
 	    --out $(CI_OUT)/function-1.1)
 
 test-eco: test-eco-src test-flow test-function
-	$(call ci_step,eco,$(MAKE) --no-print-directory eco1)
+	$(call ci_step,eco,$(MAKE) --no-print-directory eco1 eco1-plan-bad)
 
 # The last database of the ECO's layout against the patched RTL
 test-eco-eq: test-eco

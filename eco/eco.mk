@@ -60,6 +60,21 @@ $(ECO_PLAN): $(ECO_PLAN_STAMP)
 	    $(foreach bus,$(ECO_CLAMPED),--clamp $(bus)) \
 	    $(foreach register,$(ECO_WHOLE_CONES),--whole '$(register)') --tcl $@ --report $(ECO_LAYOUT)/reports/eco1.plan.rpt
 
+# A plan that leaves out one clamp gate must fail the planner's own comparison. The comparison cannot see a change
+# that only a rare decode opens, which is why such registers are named above and equivalence is the final proof.
+.PHONY: eco1-plan-bad
+eco1-plan-bad: $(ECO_PLAN)
+	@mkdir -p $(ECO_LAYOUT)/bad
+	@if python3 flow/lib/eco_plan.py --base $(ECO_BASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM --fixed scan_en=0 --words 8192 \
+	    $(foreach bus,$(ECO_CLAMPED),--clamp $(bus)) $(foreach register,$(ECO_WHOLE_CONES),--whole '$(register)') \
+	    --leave-out 1 --tcl $(ECO_LAYOUT)/bad/eco1.plan.tcl --report $(ECO_LAYOUT)/bad/eco1.plan.rpt \
+	    > $(ECO_LAYOUT)/bad.log 2>&1; then \
+	    echo "eco1-plan-bad: the plan with a clamp gate left out passed the comparison"; exit 1; \
+	fi
+	@grep 'differs from the patched netlist' $(ECO_LAYOUT)/bad.log
+	@echo "eco1-plan-bad: the plan with a clamp gate left out failed the comparison, as it must"
+
 # Stages, each redone when its script, settings or the stage before it change
 ECO_STAGE_INPUTS := flow/lib/flow.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/timing.tcl $(FLOW_BLOCK_DIR)/eco1.tcl \
     $(wildcard constraints/*.sdc) $(FLOW_TOOL_HOOKS)

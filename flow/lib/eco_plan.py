@@ -22,6 +22,8 @@ def parse_arguments():
                         help="output register bus (prefix) whose load from the residual sum is gated by the clamp")
     parser.add_argument("--whole", action="append", default=[],
                         help="register taken as changed although random words show no change (a final '*' for any suffix)")
+    parser.add_argument("--leave-out", type=int, default=0,
+                        help="leave this many clamp gates out of the plan, for the check's own bad case")
     parser.add_argument("--tcl", required=True, help="patch script to write")
     parser.add_argument("--report", required=True)
     return parser.parse_args()
@@ -489,6 +491,10 @@ for register in changed:
         continue
     reconnect.append((register, "D", place_of(connections["D"], True)))
 log(f"{clamped} output registers clamped at their select")
+
+if arguments.leave_out:
+    log(f"leaving {arguments.leave_out} clamp gates out, as the bad case asks")
+    pin_moves = pin_moves[arguments.leave_out:]
 
 # Apply the plan to the routed netlist and compare every register with the patched netlist again
 result = Netlist.__new__(Netlist)
