@@ -146,6 +146,11 @@ that ``flow/lib/eco_changes.py`` wrote, and nothing else changed: ports, pins,
 pin order, outline, and the M8 and M9 wiring (DR-23). The chain check and the
 shift simulation passed on the chain file traced from the ECO database (DR-24).
 
+The planner's own comparison was seen to fail on a plan with one clamp gate
+left out (``make eco1-plan-bad``, which CI runs). It cannot see a change that
+only a rare decode opens, as the third layout showed, so the equivalence proof
+is the final check of the patch.
+
 Not checked
 -----------
 
