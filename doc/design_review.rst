@@ -217,9 +217,11 @@ full layout pass are run there. eco1-1 is the run record of the ECO.
      - A [frozen] table that keeps the placement of every cell not removed
        fails on the first resized cell or removed filler.
      - serious
-     - Every cell outside an explicit ECO list (new cells, resized cells,
-       removed and added fillers, each group with its reason) is frozen, and
-       the ECO's own targets bound the list.
+     - Every released cell outside an explicit ECO list is frozen. The list
+       holds the removed and moved cells and the new flops, each group with its
+       reason, which is all that the frozen check sees change: it leaves fill
+       out, and a cell resized in place keeps its place. The ECO's own targets
+       bound the cells added, removed, resized and moved.
      - the frozen check of the ECO's sign-off run
    * - DR-24
      - Flops copied from the synthesized netlist have no scan pins. The new
