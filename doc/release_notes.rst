@@ -27,8 +27,11 @@ The ECO's sign-off run eco1-1 (commit 769c47e) gave SIGNOFF PASS: setup +20.75
 ps at SS and hold +7.6 ps at FF in every mode, equivalence of the ECO netlist
 to the patched RTL proved, and the release 1.0 testbench runs passing unchanged
 on the patched RTL and the ECO netlist, the ID and IDCODE values aside. The
-project's own checks passed on the same layout. The whole run of both releases
-from a clean checkout is named in the run table.
+project's own checks passed on the same layout. The whole run signoff-6
+(``make signoff`` on a fresh checkout of commit c106a4e, the release commit)
+rebuilt both releases and gave SIGNOFF PASS for each, with every step passed.
+The release bars (``signoff run --release``) on the ECO's configuration
+passed on the same build, with nothing open.
 
 You build release 1.1's views, and read them back, with::
 

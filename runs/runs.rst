@@ -26,6 +26,7 @@ signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0       
 signoff-4 PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 eco1-1    PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
+signoff-6 PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0         15,807 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -74,6 +75,10 @@ fix had moved. The layout is byte for byte that of signoff-3.
 sign-off run (``signoff/hdc_engine_eco1.toml``) on commit 769c47e, every mode
 at SS, TT and FF, with the command's own extraction.
 
+(12) ``make signoff`` on a fresh checkout of commit c106a4e: release 1.0 as in
+signoff-5 (the same final DEF and figures) and release 1.1 as in eco1-1 (the
+same final DEF), both SIGNOFF PASS. The row gives release 1.1.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -81,7 +86,7 @@ functional power window (see signoff-4). That run renewed the cycles a pixel
 (71.93) and added the window's two figures. Its other 14 figures are those that signoff-2, the last whole run with
 ``--record``, wrote. signoff-3 and signoff-5 were held to the file and did not
 write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
-by eco1-1.
+by eco1-1, and signoff-6 was held to them.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
