@@ -35,3 +35,8 @@ longer, and it still ends well before the layout checks, which set the length of
 the whole. The ECO's layout step rebuilds the patched copy's plan, patch,
 route and three repair rounds in three minutes, and its equivalence check
 proves the last of them (``5_repair_capture``) in 17 s.
+
+``make test`` then passed again on a fresh checkout of commit f7df204, the
+release records, in 17.9 minutes (1,076 s). Its ECO step also runs the
+planner's bad case (``make eco1-plan-bad``) and took 3.5 minutes, still beside
+the layout checks, which took 15.5.
