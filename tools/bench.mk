@@ -12,8 +12,9 @@ BENCH_INC := $(shell python3 -c 'import json; print(" ".join("-I" + d for d in j
 BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-# Kit cells that the RTL instantiates (clock gates, reset bypass), read where they lie
-BENCH_KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+# Kit cells that the RTL instantiates (clock gates, reset bypass, revision ties), read where they lie
+BENCH_KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 BENCH_CELLS ?= $(or $(wildcard $(SOURCE_DIR)tb/cells/*.v),$(BENCH_KIT_CELLS))
 
 # Runs at other sizes: the workload and the full-width strip. Each limit keeps the margin of 72.1 over 72 in proportion.

@@ -64,6 +64,16 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $gates]} { set_dont_touch $gates }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep instantiated tie cells
+# A revision bit holds a tie cell of each polarity, one of them unconnected, so that a metal change can move the bit.
+set ties {}
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell liberty_cell]
+    if {[llength $master] && [string match TIE* [get_name $master]]} { lappend ties $cell }
+}
+if {[llength $ties]} { set_dont_touch $ties }
+puts "synth: [llength $ties] tie cells kept"
+
 # Read the constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
