@@ -13,11 +13,12 @@ export FLOW_HOME PDK_ROOT
 BUILD := build
 
 # Release
-# Release 1.1 is the functional ECO on release 1.0's routed database. With RELEASE=1.1 the checks, the views and the
-# sign-off take the ECO's patched copy of the sources, its synthesized netlist and its layout, and write to folders of
-# their own. The flow's stages stay release 1.0's under either setting.
+# Releases 1.1 and 1.2 are ECOs, 1.1 on release 1.0's routed database and 1.2 on release 1.1's. With RELEASE=1.1 or
+# 1.2 the checks, the views and the sign-off take that ECO's patched copy of the sources, its synthesized netlist and
+# its layout, and write to folders of their own. The flow's stages stay release 1.0's under every setting.
 RELEASE ?= 1.0
 ECO_BUILD := $(BUILD)/eco1
+ECO2_BUILD := $(BUILD)/eco2
 
 ifeq ($(RELEASE),1.0)
 DESIGN_JSON := design.json
@@ -27,13 +28,14 @@ SIGNOFF_NAME := $(TOP)
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR = $(FLOW_BUILD)
 FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
-else ifeq ($(RELEASE),1.1)
-DESIGN_JSON := $(ECO_BUILD)/design.json
-SOURCE_DIR := $(ECO_BUILD)/src/
-RELEASE_SUFFIX := -1.1
-SIGNOFF_NAME := $(TOP)_eco1
-SYNTH_DIR := $(ECO_BUILD)/synth
-LAYOUT_DIR := $(ECO_BUILD)/layout
+else ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+RELEASE_BUILD := $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(ECO2_BUILD))
+DESIGN_JSON := $(RELEASE_BUILD)/design.json
+SOURCE_DIR := $(RELEASE_BUILD)/src/
+RELEASE_SUFFIX := -$(RELEASE)
+SIGNOFF_NAME := $(TOP)_$(notdir $(RELEASE_BUILD))
+SYNTH_DIR := $(RELEASE_BUILD)/synth
+LAYOUT_DIR := $(RELEASE_BUILD)/layout
 FLOORPLAN_CHECKS := check-floorplan-final check-floorplan-final-bad
 
 # Take every layout input from the ECO's final layout, since it has no placed or stitched stage of its own
@@ -50,10 +52,10 @@ EQ_LAYOUT_DIR ?= $(LAYOUT_DIR)
 
 # The copy is read while the makefiles are, so it must be written first.
 ifeq ($(wildcard $(DESIGN_JSON)),)
-$(error $(DESIGN_JSON) is missing: make eco1-src writes the ECO's sources before a make with RELEASE=1.1)
+$(error $(DESIGN_JSON) is missing: make $(notdir $(RELEASE_BUILD))-src writes the ECO's sources before a make with RELEASE=$(RELEASE))
 endif
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -86,6 +88,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include flow/picture.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include views/views.mk
