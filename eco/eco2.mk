@@ -87,3 +87,27 @@ eco2-plan: $(ECO2_PLAN)
 eco2: $(ECO2_LAYOUT)/2_route.odb
 eco2-final: $(ECO2_LAYOUT)/11_final.odb
 eco2-gds: $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.gds
+
+# List the changes against release 1.1, and write the sign-off's list of the cells that may change
+# The list is committed with the configuration, so a layout that changes other cells fails the frozen check.
+ECO2_CHANGES := $(ECO2_LAYOUT)/reports/eco2.changes.rpt
+$(ECO2_CHANGES): $(ECO2_LAYOUT)/11_final.odb flow/lib/spare_changes.py
+	python3 flow/lib/spare_changes.py --base $(ECO2_BASE_DEF) --eco $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.def \
+	    --plan $(ECO2_SPARES) --report $@ --frozen $(ECO2_LAYOUT)/$(TOP)_eco2.frozen.toml
+
+.PHONY: eco2-changes eco2-frozen eco2-picture
+eco2-changes: $(ECO2_CHANGES)
+eco2-frozen: $(ECO2_CHANGES)
+	cp $(ECO2_LAYOUT)/$(TOP)_eco2.frozen.toml signoff/$(TOP)_eco2.frozen.toml
+
+# Draw the ECO's layout with its spare groups and revision cells marked
+$(PICTURE_BUILD)/eco2.png: $(ECO2_LAYOUT)/11_final.odb $(ECO2_SPARES) flow/lib/spare_picture.py flow/lib/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) flow/lib/spare_picture.py --def $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.def --plan $(ECO2_SPARES) \
+	    --lef $(PICTURE_LEFS) --out $@
+
+doc/images/eco2.png: $(PICTURE_BUILD)/eco2.png
+	mkdir -p doc/images
+	cp $< $@
+
+eco2-picture: doc/images/eco2.png
