@@ -10,6 +10,7 @@ SCAN_CLOCKS = ("clk", "ring_clk")
 SCAN_ENABLE = "scan_en"
 OFF_CHAIN = (r"u_tap\..*", r"u_clk_reset\..*", r"u_ring_reset\..*")
 FIRST_STAGE = re.compile(r"\.sample(\[\d+\])?(\$.*)?$")
+SPARE_FLOP = re.compile(r"spare_g\d+_flop\d+")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 RESET_DOMAINS = {"rst_n": "clk", "ring_rst_n": "ring_clk", "trst_n": "tck"}
 SETUP_FIELDS = {
@@ -44,6 +45,10 @@ def is_flop(master):
 
 def is_latch(master):
     return master.startswith(("DLL", "DHL"))
+
+
+def is_spare(name):
+    return SPARE_FLOP.fullmatch(name) is not None
 
 
 class Netlist:
@@ -237,7 +242,7 @@ def check_chain(netlist, chain, seen):
         fail(f"{label} gives {fields.get('lockups')} lockup latches but lists {len(lockups)}")
     if not flops:
         fail(f"{label} holds no flop")
-        return 0, 0
+        return 0, 0, 0
     if elements[0]["kind"] != "flop" or elements[-1]["kind"] != "flop":
         fail(f"{label} begins or ends on a lockup latch")
 
@@ -250,7 +255,7 @@ def check_chain(netlist, chain, seen):
         name = element["name"]
         if name not in netlist.masters:
             fail(f"{label}: {name} ({element['where']}) is not in the netlist")
-            return len(flops), len(lockups)
+            return len(flops), len(lockups), 0
         master = netlist.masters[name]
         input_pin = "SI" if element["kind"] == "flop" else "D"
         kind, found, pin, path_inversions = netlist.trace(netlist.pins[name].get(input_pin, ""))
@@ -307,7 +312,53 @@ def check_chain(netlist, chain, seen):
         fail(f"{label} gives out_polarity {fields.get('out_polarity')} but the path gives {inversions % 2}")
     if FIRST_STAGE.search(flops[-1]["name"]):
         fail(f"{label} ends on the synchronizer first stage {flops[-1]['name']}")
-    return len(flops), len(lockups)
+    spares = [flop["name"] for flop in flops if is_spare(flop["name"])]
+    for name in spares:
+        fail(f"{label}: spare flop {name} is listed on the chain")
+    return len(flops), len(lockups), len(spares)
+
+
+# Hold every spare flop off the chains
+# A spare flop takes its SI from a tie cell and its QN reaches no scan input, latch or scan output. Its other pins
+# are left to the spare check.
+def check_spares(netlist, seen):
+    spare_flops = sorted(name for name, master in netlist.masters.items() if is_spare(name) and is_flop(master))
+    if not spare_flops:
+        return set()
+    for name in spare_flops:
+        kind, found, pin, _ = netlist.trace(netlist.pins[name].get("SI", ""))
+        if kind != "cell" or not netlist.masters[found].startswith("TIE"):
+            source = found if kind != "cell" else f"{found}/{pin}"
+            fail(f"spare flop {name}/SI is fed from {source}, not from a tie cell")
+
+    # Follow each spare output forward through buffers and inverters
+    loads = {}
+    for inst, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((inst, pin))
+    for name in spare_flops:
+        nets = [netlist.pins[name].get("QN", "")]
+        reached = set()
+        while nets:
+            net = nets.pop()
+            if not net or net in reached:
+                continue
+            reached.add(net)
+            if net in netlist.outputs:
+                fail(f"spare flop {name}/QN reaches the output {net}")
+            for inst, pin in loads.get(net, []):
+                master = netlist.masters[inst]
+                if master.startswith(("BUF", "HB", "INV", "CKINV")):
+                    nets.append(netlist.pins[inst].get("Y", ""))
+                elif (pin == "SI" and master.startswith("SDF")) or (pin == "D" and is_latch(master)):
+                    fail(f"spare flop {name}/QN feeds {inst}/{pin}")
+
+    for name in spare_flops:
+        if name not in seen:
+            log(f"spare flop {name} off the chains")
+    log(f"{sum(1 for name in spare_flops if name not in seen)} spare flops off the chains")
+    return set(spare_flops)
 
 
 def main():
@@ -337,8 +388,8 @@ def main():
     lengths = []
     lockup_total = 0
     for chain in chains:
-        length, lockups = check_chain(netlist, chain, seen)
-        lengths.append(length)
+        length, lockups, spares = check_chain(netlist, chain, seen)
+        lengths.append(length - spares)
         lockup_total += lockups
         log(f"chain {chain['index']:2d}: {length:5d} flops, {lockups} lockup latches")
 
@@ -356,10 +407,13 @@ def main():
         if spread > BALANCE_LIMIT:
             fail(f"the longest chain is {100 * spread:.2f}% longer than the shortest, above {100 * BALANCE_LIMIT:.0f}%")
 
+    # Keep the spare flops off the chains
+    spare_flops = check_spares(netlist, seen)
+
     # List the flops off the chains
     off_chain = []
     for name, master in sorted(netlist.masters.items()):
-        if not is_flop(master) or name in seen:
+        if not is_flop(master) or name in seen or name in spare_flops:
             continue
         clock = netlist.clock(name)
         allowed = any(re.fullmatch(pattern, name) for pattern in OFF_CHAIN)

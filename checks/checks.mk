@@ -30,7 +30,7 @@ check-chains-bad:
 	@for fault in "0 lockup latches from" "between two clk flops" "ends on the synchronizer first stage" \
 	    "is also on chain" "is fed from" "but the path gives" "not by the clock of" "longer than the shortest" \
 	    "is on no chain" "does not follow scan_en" "scan_out\[11\] is fed from" \
-	    "but every SE follows scan_en without inversion"; do \
+	    "but every SE follows scan_en without inversion" "spare flop spare_g000_flop1/SI is fed from"; do \
 	    grep -q "$$fault" $(CHAINS_LOGS)/check_chains_bad.log || { echo "check-chains-bad: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "check-chains-bad: the bad case failed on each of its faults, as it must"

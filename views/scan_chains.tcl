@@ -74,8 +74,16 @@ proc clock_port {inst} {
 set fed_by {}
 set flop_count 0
 set latch_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Leave the spare flops out, whose inputs and clock are tied low
+    if {[string match spare_* [plain_name [$inst getName]]]} {
+        if {[string match SDF* $master]} {
+            incr spare_count
+        }
+        continue
+    }
     if {[string match SDF* $master]} {
         set kind flop
         set input SI
@@ -97,7 +105,7 @@ foreach inst [$block getInsts] {
     }
     dict set fed_by $key [list $kind [plain_name [$inst getName]] $output $inversions [clock_port $inst]]
 }
-views_log "$flop_count scan flops and $latch_count latches in the layout"
+views_log "$flop_count scan flops and $latch_count latches in the layout, and $spare_count spare flops off the chains"
 
 # Walk each chain from its scan input to its scan output
 set records {}

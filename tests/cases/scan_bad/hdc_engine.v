@@ -80,6 +80,8 @@ module hdc_engine (clk, ring_clk, tck, rst_n, ring_rst_n, trst_n, scan_en, scan_
  SDFHx1_ASAP7_75t_L \u_unit15.word[2]$_DFF_P_  (.CLK(clk), .D(low), .SE(scan_enable), .SI(chain15_1), .QN(chain15_2));
  SDFHx1_ASAP7_75t_L \u_unit15.word[3]$_DFF_P_  (.CLK(clk), .D(low), .SE(scan_enable), .SI(chain15_2), .QN(chain15_3));
  BUFx2_ASAP7_75t_L scan_out_buffer_15 (.A(chain15_3), .Y(scan_out[15]));
+ SDFHx1_ASAP7_75t_L spare_g000_flop0 (.CLK(low), .D(low), .SE(low), .SI(low));
+ SDFHx1_ASAP7_75t_L spare_g000_flop1 (.CLK(low), .D(low), .SE(low), .SI(chain12_2));
  SDFHx1_ASAP7_75t_L \u_spare.flag$_DFF_P_  (.CLK(clk), .D(low), .SE(scan_enable), .SI(low), .QN(spare));
  DFFHQNx1_ASAP7_75t_L \u_tap.state[0]$_DFF_PN1_  (.CLK(tck), .D(low), .QN(tap_state));
  DFFHQNx1_ASAP7_75t_L \u_clk_reset.sample$_DFF_P_  (.CLK(clk), .D(low), .QN(reset_sample));

@@ -73,6 +73,9 @@ for index, chain in wired.items():
     # Scan output 11 keeps its tie
     source = "low" if index == 11 else net
     lines.append(f" BUFx2_ASAP7_75t_L scan_out_buffer_{index} (.A({source}), .Y(scan_out[{index}]));")
+# Two spare flops, the second one taking its scan input from chain 12
+lines += [" SDFHx1_ASAP7_75t_L spare_g000_flop0 (.CLK(low), .D(low), .SE(low), .SI(low));",
+          " SDFHx1_ASAP7_75t_L spare_g000_flop1 (.CLK(low), .D(low), .SE(low), .SI(chain12_2));"]
 lines += [" SDFHx1_ASAP7_75t_L \\u_spare.flag$_DFF_P_  (.CLK(clk), .D(low), .SE(scan_enable), .SI(low), .QN(spare));",
           " DFFHQNx1_ASAP7_75t_L \\u_tap.state[0]$_DFF_PN1_  (.CLK(tck), .D(low), .QN(tap_state));",
           " DFFHQNx1_ASAP7_75t_L \\u_clk_reset.sample$_DFF_P_  (.CLK(clk), .D(low), .QN(reset_sample));",
