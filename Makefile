@@ -91,6 +91,7 @@ include $(sort $(wildcard tools/*.mk))
 -include eco/eco2.mk
 -include checks/checks.mk
 -include checks/figures.mk
+-include checks/spares.mk
 -include views/views.mk
 -include views/row.mk
 -include doc/docs.mk
@@ -98,8 +99,8 @@ include $(sort $(wildcard tools/*.mk))
 synth: $(SYNTH_NETLIST)
 
 # Continuous integration: the model, the function checks, the flow at full size to GDS, the project's own checks,
-# and the sign-off command's early and layout checks on the flow's result, then the ECO of release 1.1 through
-# detailed routing, its bench and its equivalence
+# and the sign-off command's early and layout checks on the flow's result, then the ECOs of releases 1.1 and 1.2
+# through detailed routing, their benches and their equivalence
 # The function checks run beside the flow, and the own, early and layout checks side by side on its result. Each
 # step prints its time, and the output of each step is printed whole when it ends. The layout checks take the most
 # jobs, because their twelve timing sessions and four slow-corner audits set the length of the whole.
@@ -111,7 +112,7 @@ CI_STEPS ?= 5
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
-    test-eco-src test-eco-function test-eco test-eco-eq
+    test-eco-src test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq
 
 test:
 	@start=$$(date +%s); \
@@ -121,7 +122,7 @@ test:
 	exit $$status
 
 test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing test-eco-src \
-    test-eco-function test-eco test-eco-eq
+    test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -177,6 +178,25 @@ test-eco: test-eco-src test-flow test-function
 test-eco-eq: test-eco
 	$(call ci_step,eco equivalence,$(MAKE) --no-print-directory RELEASE=1.1 eq)
 
+# Release 1.2
+# The second ECO starts from the first one's final database, so its layout step waits for the first ECO and builds
+# that database on the way. The spare check and its bad cases run on its final layout.
+ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
+
+test-eco2-src:
+	$(call ci_step,eco2 sources,$(MAKE) --no-print-directory eco2-synth)
+
+test-eco2-function: test-eco2-src test-eco-function
+	$(call ci_step,eco2 function,signoff run $(ECO2_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_ECO_JOBS) \
+	    --out $(CI_OUT)/function-1.2)
+
+test-eco2: test-eco2-src test-eco
+	$(call ci_step,eco2,$(MAKE) --no-print-directory eco2-final && \
+	    $(MAKE) --no-print-directory RELEASE=1.2 check-spares check-spares-bad)
+
+test-eco2-eq: test-eco2
+	$(call ci_step,eco2 equivalence,$(MAKE) --no-print-directory RELEASE=1.2 eq)
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
@@ -192,14 +212,18 @@ bump-sources: $(BUMP_DEF)
 	tclsh signoff/bump_sources.tcl $(BUMP_DEF) $(BUMP_SOURCES)
 
 # Sign-off
-# make signoff builds both releases from the sources, then signs off release 1.0 and after it the ECO, each step also
-# after a failure. make signoff-1.0 or signoff-1.1 takes one release alone. The whole sign-off run judges IR at the
-# BIST workload, which is the higher, and a second run measures the functional one.
+# make signoff builds every release from the sources, then signs off release 1.0 and after it the two ECOs, each step
+# also after a failure. make signoff-1.0, signoff-1.1 or signoff-1.2 takes one release alone. The whole sign-off run
+# judges IR at the BIST workload, which is the higher, and a second run measures the functional one.
 SIGNOFF_THREADS ?= 2
 SIGNOFF_DIR ?= build/signoff
 OWN_CHECKS := bump-sources-check bump-sources-check-bad $(FLOORPLAN_CHECKS) check-chains \
     check-chains-bad scan-sim scan-sim-broken netsim netsim-bad netsim-capture netsim-capture-bad eq eq-bad \
     check-hold-area check-slvt-share check-figures-bad bench-p1 bench-p3
+# Release 1.2 adds the spare check and holds its chains to release 1.1's.
+ifeq ($(RELEASE),1.2)
+OWN_CHECKS += check-spares check-spares-bad check-chains-same check-chains-same-bad
+endif
 # The whole run also reads back the hand-off views, which CI does not build.
 SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 # The own checks judge the final layout and its netlist, where their defaults take an earlier stage. The ECO's are
@@ -207,13 +231,14 @@ SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.1 || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0 or 1.1"; exit 1; fi; \
-	echo "signoff: both releases passed or are listed in signoff/pending"
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.2 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1 or 1.2"; exit 1; fi; \
+	echo "signoff: every release passed or is listed in signoff/pending"
 
 # Sign off the release in hand
 signoff-$(RELEASE): $(SYNTH_NETLIST) $(VIEWS_GDS) views
@@ -229,11 +254,15 @@ signoff-$(RELEASE): $(SYNTH_NETLIST) $(VIEWS_GDS) views
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: every step passed or is listed in signoff/pending"
 
-# Build the ECO to its GDS, then sign it off in a make of release 1.1, which reads the ECO's sources as it starts
+# Build an ECO to its GDS, then sign it off in a make of its release, which reads the ECO's sources as it starts
 ifeq ($(RELEASE),1.0)
 signoff-1.1:
 	$(MAKE) --no-print-directory eco1-gds
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff-1.1
+
+signoff-1.2:
+	$(MAKE) --no-print-directory eco2-gds eco2-src
+	$(MAKE) --no-print-directory RELEASE=1.2 signoff-1.2
 endif
 
 # The committed bump sources must follow the final layout.

@@ -111,3 +111,22 @@ doc/images/eco2.png: $(PICTURE_BUILD)/eco2.png
 	cp $< $@
 
 eco2-picture: doc/images/eco2.png
+
+# The chains traced from the ECO's database must be release 1.1's, because no new flop joins a chain.
+ECO2_CHAINS_DIR := $(BUILD)/scan-1.2
+.PHONY: check-chains-same check-chains-same-bad
+check-chains-same: $(BUILD)/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
+	$(MAKE) --no-print-directory RELEASE=1.1 $(BUILD)/views-1.1/$(TOP).scan_chains
+	@cmp $(BUILD)/views-1.1/$(TOP).scan_chains $< || \
+	    { echo "check-chains-same: FAIL $< differs from release 1.1's"; exit 1; }
+	@echo "check-chains-same: $< equals release 1.1's chain file"
+
+# A chain file with two flops swapped must fail the comparison.
+check-chains-same-bad: $(BUILD)/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
+	@mkdir -p $(ECO2_CHAINS_DIR)
+	awk '/^flop / && ++seen == 2 { second = $$0; next } /^flop / && seen == 3 { print; print second; next } { print }' \
+	    $< > $(ECO2_CHAINS_DIR)/swapped.scan_chains
+	@if cmp -s $(BUILD)/views-1.1/$(TOP).scan_chains $(ECO2_CHAINS_DIR)/swapped.scan_chains; then \
+	    echo "check-chains-same-bad: FAIL the swapped chain file equals release 1.1's"; exit 1; \
+	fi
+	@echo "check-chains-same-bad: the chain file with two flops swapped differs from release 1.1's, as it must"

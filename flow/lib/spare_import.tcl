@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 # Read the released layout with the new wiring spliced in
 flow_read_lefs
 read_def $flow(build)/$stage.spliced.def
+
+# Give the supply rules again, which a layout file does not carry either, so that refill connects its cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 flow_read_libraries $flow(corners)
 flow_timing
 flow_layers
