@@ -18,6 +18,7 @@ arguments = parser.parse_args()
 
 # Default wire width of each routing layer, in DEF units (the kit's LEF gives the same widths to the clock rule)
 WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
+HORIZONTAL = {"M2", "M4", "M6", "M8"}
 
 
 def log(message):
@@ -77,10 +78,11 @@ def special_wiring(wiring):
             raise SystemExit(f"held_route: no point in wiring statement: {statement}")
         x, y = int(points[0][0]), int(points[0][1])
         if patch:
-            # A patch becomes a wire of its own height, flush at its ends. A special wire's width must be even, so an
-            # odd one grows by a unit, which keeps the whole patch covered.
+            # A patch becomes a wire along its layer's direction, flush at its ends, so that its ends are line ends
+            # for the spacing rules as they are in the real wire. A special wire's width must be even, so an odd one
+            # grows by a unit, which keeps the whole patch covered.
             dx0, dy0, dx1, dy1 = (int(value) for value in patch.groups())
-            if dx1 - dx0 >= dy1 - dy0:
+            if layer in HORIZONTAL:
                 middle = y + (dy0 + dy1) // 2
                 height = (dy1 - dy0 + 1) // 2 * 2
                 out.append(f"{layer} {height} ( {x + dx0} {middle} 0 ) ( {x + dx1} * 0 )")
