@@ -11,3 +11,9 @@ proc tool_options_clock_tree {} {
 proc tool_step_repair_setup {} {
     set_opt_config -close_reachable 1 -area_per_period $::flow(repair_area_per_period)
 }
+
+# Design rule check of one area
+# The layout tool keeps the router's rule check in its own namespace.
+proc tool_step_check_drc {box file} {
+    drt::check_drc -box $box -output_file $file
+}
