@@ -57,8 +57,10 @@ set all [open $drc_report w]
 foreach key [dict keys $tiles] {
     lassign $key x y
     set part $flow(build)/reports/$stage.tile.rpt
-    drt::check_drc -box [list [expr {$x * $tile}] [expr {$y * $tile}] [expr {($x + 1) * $tile}] [expr {($y + 1) * $tile}]] \
-        -output_file $part
+    set box [list [expr {$x * $tile}] [expr {$y * $tile}] [expr {($x + 1) * $tile}] [expr {($y + 1) * $tile}]]
+    if {![flow_tool_step check_drc $box $part]} {
+        check_drc -box $box -output_file $part
+    }
     set channel [open $part r]
     set text [read $channel]
     close $channel
