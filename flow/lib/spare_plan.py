@@ -481,20 +481,20 @@ def decode(label, true_nets, false_nets, target):
         if master is None:
             ands.append(members[0])
             continue
-        net = f"revision_{label}_and_{index}"
+        net = f"revision_{label}_and_{index}_out"
         add(f"revision_{label}_and_{index}", master,
             dict(zip(("A", "B", "C", "D"), members)) | {"Y": net}, target)
         ands.append(net)
     nand_master = {2: "NAND2x1_ASAP7_75t_L", 3: "NAND3x1_ASAP7_75t_L"}[len(ands)]
-    add(f"revision_{label}_nand", nand_master, dict(zip(("A", "B", "C"), ands)) | {"Y": f"revision_{label}_nand"},
+    add(f"revision_{label}_nand", nand_master, dict(zip(("A", "B", "C"), ands)) | {"Y": f"revision_{label}_nand_out"},
         target)
     or_master = {3: "OR3x1_ASAP7_75t_L", 4: "OR4x1_ASAP7_75t_L"}[len(false_nets)]
-    add(f"revision_{label}_or", or_master, dict(zip(("A", "B", "C", "D"), false_nets)) | {"Y": f"revision_{label}_or"},
+    add(f"revision_{label}_or", or_master, dict(zip(("A", "B", "C", "D"), false_nets)) | {"Y": f"revision_{label}_or_out"},
         target)
     add(f"revision_{label}_select", "NOR2x1_ASAP7_75t_L",
-        {"A": f"revision_{label}_nand", "B": f"revision_{label}_or", "Y": f"revision_{label}_select"}, target)
+        {"A": f"revision_{label}_nand_out", "B": f"revision_{label}_or_out", "Y": f"revision_{label}_select_out"}, target)
     add(f"revision_{label}_hold", "OR2x2_ASAP7_75t_L",
-        {"A": f"revision_{label}_nand", "B": f"revision_{label}_or", "Y": f"revision_{label}_hold"}, target)
+        {"A": f"revision_{label}_nand_out", "B": f"revision_{label}_or_out", "Y": f"revision_{label}_hold_out"}, target)
 
 
 def centre_of(points):
@@ -527,7 +527,7 @@ for label, registers in (("ring", ring_registers), ("tap", tap_registers)):
         instance = [name for name in components if name.startswith(register)][0]
         select = f"revision_{label}_mux_{bit}"
         add(select, "AO22x1_ASAP7_75t_L",
-            {"A1": f"revision_{label}_select", "A2": f"revision_bit_{bit}", "B1": f"revision_{label}_hold", "B2": old,
+            {"A1": f"revision_{label}_select_out", "A2": f"revision_bit_{bit}", "B1": f"revision_{label}_hold_out", "B2": old,
              "Y": f"revision_{label}_d_{bit}"}, location(register))
         moved_inputs.append({"register": instance, "old": old, "new": f"revision_{label}_d_{bit}"})
 
