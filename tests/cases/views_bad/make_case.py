@@ -64,7 +64,10 @@ write(f"{TOP}.v", netlist)
 
 # Parasitics: the first net under a name that the netlist does not have
 spef = read(f"{TOP}.spef")
-spef = re.sub(r"^\*1 (\S+)$", r"*1 \1_renamed", spef, count=1, flags=re.M)
+# Rename the first net of the name map, whatever its index, since the writer skips the numbers of nets that it leaves out
+spef, renamed = re.subn(r"^(\*\d+) (\S+)$", r"\1 \2_renamed", spef, count=1, flags=re.M)
+if renamed != 1:
+    raise SystemExit("views_bad: cannot rename a net of the SPEF")
 write(f"{TOP}.spef", spef)
 
 # Scan shift constraints: a file of this machine sourced
