@@ -13,13 +13,17 @@ Findings DR-01 to DR-16 come from that review. DR-17 to DR-20 were found on a
 second reading of the plan. Later work that changes the architecture gets the
 same review, and its findings are added to the table. DR-21 to DR-27 come from
 the review of release 1.1, the output ReLU made as a functional ECO, for which
-the reviewer read the requirements and the whole plan with the change.
+the reviewer read the requirements and the whole plan with the change. DR-28 to
+DR-32 come from the review of release 1.2, the spare cells and the
+metal-programmable revision made as a base-layer ECO, which was read in the
+same way.
 
 The last column names the testbench run (workload, strips, backpressure,
 bist_fault, bist_busy, weights, ring, resets, tap, and for release 1.1
 relu and relu_resets) or the check that covers
 the case. Checks on the placed or routed netlist that are marked for the first
-full layout pass are run there. eco1-1 is the run record of the ECO.
+full layout pass are run there. eco1-1 is the run record of the release 1.1
+ECO, and eco2-1 and signoff-7 are the run records of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +263,55 @@ full layout pass are run there. eco1-1 is the run record of the ECO.
      - All of them are rebuilt from the ECO database and read back.
      - the views read-back check on the views of release 1.1 (``make
        views-check`` for the ECO)
+   * - DR-28
+     - A spare group inside the residual stage puts new tie wires among the
+       nets of the +20.75 ps output-register paths, and an incremental route
+       also moves neighbouring and clock wires. One extra 2 um of M2 on an x1
+       LVT net costs about 1.9 ps at SS, so a correct build would miss a bound
+       of 1 ps, and a repair of violations alone could not mend it.
+     - serious
+     - Only the new nets and the released nets whose pins change are routed,
+       with every released wire held in place. The bound is 5 ps, so setup
+       must stay at +15.7 ps or better and hold at +2.6 ps or better in every
+       mode.
+     - the ECO's sign-off timing in every mode against release 1.1's, and the
+       nets-rerouted figure (eco2-1, signoff-7)
+   * - DR-29
+     - ID[3:0] and IDCODE[31:28] are constants folded into the ring read mux
+       and the IDCODE capture logic. Copying the changed register cones from
+       the new netlist, as release 1.1 did, would remove tens of signed-off
+       ``ring_clk`` and ``tck`` cells and break the bound on removed cells.
+     - serious
+     - The change is additive. One 2:1 select with its decode stands ahead of
+       each of the eight register inputs, and the cones of release 1.1 are
+       kept.
+     - equivalence of the ECO netlist to the patched RTL, the frozen check,
+       and the ID and IDCODE reads of the testbench runs on the ECO netlist
+   * - DR-30
+     - The spare budget did not follow from the cell list or the grid. The
+       list has fourteen cells of about 2.0 um2, not sixteen of 2.5, and a
+       20 um grid over the band and the end strips of the macro rows needs
+       about 100 groups, not 75. A straight-line bound of 14 um fails at the
+       corner of every square once distance is taken as wire runs.
+     - minor
+     - 111 groups of fourteen cells, each standard cell at most 20 um from the
+       centre of its nearest group, measured Manhattan from the cell's centre.
+     - the spare check (``make RELEASE=1.2 check-spares``) with its bad copies
+       (``make RELEASE=1.2 check-spares-bad``)
+   * - DR-31
+     - The free-site query finds nothing on a layout filled with fillers and
+       decaps, and a spare set dont_touch refuses its tie connections.
+     - minor
+     - Filler and decap sites count as free, and dont_touch is set after the
+       ties are connected. A later metal ECO clears it on a spare before it
+       rewires the spare (specification, Metal-only ECO).
+     - the ECO run itself (eco2-1). The first metal-only ECO on this database
+       has not been run.
+   * - DR-32
+     - The frozen check counts every cell with a clock pin as a clock-tree
+       sink, whatever drives the pin, so the 222 spare flops and 111 spare
+       clock gates fail a clock-tree keep that has no exception.
+     - minor
+     - ``spare_*`` stands in the frozen list, which covers the clock tree as
+       well as the placement.
+     - the frozen check of the ECO's sign-off run, which allows 333 sinks

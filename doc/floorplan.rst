@@ -302,6 +302,38 @@ are the MAC accumulate loops and ``s_axis_tvalid`` to
 ``u_stream_in.s_axis_tready``. All figures rest on the macros' typical-only
 Liberty views with a 10% derate, so they are estimates.
 
+Spare groups
+------------
+
+.. image:: images/eco2.png
+   :alt: Final layout of release 1.2 with the spare groups on the grid, the groups of the control units, the groups added for reach and the revision cells marked
+
+Release 1.2 places 111 groups of fourteen spare cells and the revision cells on
+free sites of the routed release 1.1 layout, and moves no released cell. The
+picture shows them on the final layout of release 1.2, drawn by ``make
+eco2-picture``. The rules by which the groups are placed, and the cells of a
+group, are given in the specification (Release 1.2).
+
+====================================================== ======================
+Quantity                                               Value
+====================================================== ======================
+Groups on the 20 um grid                               102
+Groups of the control units                            5
+Groups added so that every cell is within reach        4
+Groups in all                                          111
+Spare cells (222 flops, 111 of each other type)        1,554
+Spare cell area                                        about 222 um2
+Utilization, release 1.1 and release 1.2               63.01% and 63.40%
+Largest distance from a standard cell to its group     19.89 um (limit 20 um)
+====================================================== ======================
+
+The plan report (``build/eco2/layout/reports/eco2.plan.rpt``) lists every group
+with its centre in die coordinates and the reason for it (grid, unit or reach).
+
+The revision tie cells stand beside the ring's ID read registers, at about
+(159 to 161, 101 to 102) um in die coordinates. The IDCODE capture registers of
+the TAP lie about 40 um south-west of them, at about (145 to 151, 65) um.
+
 Reproducing the layout
 ----------------------
 

@@ -171,7 +171,8 @@ the instruction path through the eight engines is 32 bits long.
 ============ ====== ===========================================
 Instruction  Code   Data register
 ============ ====== ===========================================
-IDCODE       0x1    32 bits, 0x10DC0001 (1.0), 0x20DC0001 (1.1)
+IDCODE       0x1    32 bits, 0x10DC0001 (1.0), 0x20DC0001 (1.1),
+                    0x30DC0001 (1.2)
 MBIST_CTRL   0x8    1 bit, RUN
 MBIST_STATUS 0x9    28 bits, DONE, RUNNING, REFUSED and FAIL
 SCAN_CFG     0xA    2 bits, TEST_MODE and REFUSED
@@ -179,7 +180,9 @@ BYPASS       0xF    1 bit
 ============ ====== ===========================================
 
 All engines return the same IDCODE, so you tell them apart by their position
-in the chain. ``tdo`` changes on the falling edge of ``tck``.
+in the chain. The version field (bits 31:28) gives the revision, which a
+metal-only revision after release 1.2 can move. ``tdo`` changes on the falling
+edge of ``tck``.
 
 Streams, clocks and resets
 --------------------------

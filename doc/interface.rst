@@ -7,10 +7,12 @@ on ``tck`` and the scan ports. This page gives everything that can be observed a
 these ports, so that you can write a testbench or a driver from it alone. Timing
 budgets and pin sides are in the specification.
 
-It covers releases 1.0 and 1.1. Release 1.1 adds an optional ReLU at the output,
-set for each strip by QUANT3 bit 24 (OUT_RELU), and changes the ID and IDCODE
-values. Every other port, register, value and timing is the same in both
-releases, and a value that belongs to one release alone is marked with it.
+It covers releases 1.0, 1.1 and 1.2. Release 1.1 adds an optional ReLU at the
+output, set for each strip by QUANT3 bit 24 (OUT_RELU), and changes the ID and
+IDCODE values. Release 1.2 has the function of release 1.1 and changes only the
+ID and IDCODE values again. Every other port, register, value and timing is the
+same in all three releases, and a value that belongs to some releases alone is
+marked with them.
 
 Ports
 -----
@@ -81,12 +83,12 @@ Weights are signed 8-bit. ``acc`` is a 32-bit signed sum, which cannot overflow.
 arithmetic shift and ``S`` runs from 0 to 63. The final output channel adds
 the engine's own input pixel at the same row and column to layer 3's output::
 
-   out = sat8(layer3 + input)           release 1.0, and 1.1 with OUT_RELU clear
-   out = max(0, sat8(layer3 + input))   release 1.1 with OUT_RELU set
+   out = sat8(layer3 + input)           release 1.0, and 1.1 and 1.2 with OUT_RELU clear
+   out = max(0, sat8(layer3 + input))   releases 1.1 and 1.2 with OUT_RELU set
 
 ``sat8`` saturates to -128..127. OUT_RELU is the value that the strip's START
 copied, so it holds for every output pixel of that strip. With OUT_RELU clear,
-release 1.1 gives the output of release 1.0 bit for bit.
+releases 1.1 and 1.2 give the output of release 1.0 bit for bit.
 
 Strips follow each other without draining. A strip's rows never see another
 strip's rows.
@@ -193,13 +195,15 @@ Registers
 ~~~~~~~~~
 
 All registers are in the ``ring_clk`` domain. Values reach the datapath only
-through a start command or a weight word.
+through a start command or a weight word. ID bits 3:0 hold the revision, the
+same number as IDCODE bits 31:28 (see TAP).
 
 ======= =========== ====== ================ ==========================================
 Address Name        Access Reset            Contents
 ======= =========== ====== ================ ==========================================
-0x00    ID          RO     0x48444301 (1.0) Block identification and release
-                           0x48444302 (1.1)
+0x00    ID          RO     0x48444301 (1.0) Block identification and release,
+                           0x48444302 (1.1) revision in bits 3:0
+                           0x48444303 (1.2)
 0x01    CONTROL     WO     0                Commands, see below
 0x02    STATUS      RO     0                State and sticky errors, see below
 0x03    WIDTH       RW     128              Bits 7:0, strip width W, 1 to 128
@@ -207,7 +211,7 @@ Address Name        Access Reset            Contents
 0x05    QUANT1      RW     0x00000001       Layer 1: bits 15:0 M, bits 21:16 S
 0x06    QUANT2      RW     0x00000001       Layer 2: bits 15:0 M, bits 21:16 S
 0x07    QUANT3      RW     0x00000001       Layer 3: bits 15:0 M, bits 21:16 S, and
-                                            bit 24 OUT_RELU (1.1), see below
+                                            bit 24 OUT_RELU (1.1, 1.2), see below
 0x08    WADDR       RW     0                Bits 7:0 word address, bits 9:8 layer 0 to 2
 0x09    WDATA       WO                      Weight data, four writes a word
 ======= =========== ====== ================ ==========================================
@@ -223,8 +227,8 @@ Bits  Name     Access Reset Release Meaning
 ===== ======== ====== ===== ======= =================================================
 
 In release 1.0 bit 24 is not stored, so a write to it does nothing and it reads
-0. The other bits of QUANT3 that the table does not name read 0 in both
-releases.
+0. The other bits of QUANT3 that the table does not name read 0 in every
+release.
 
 CONTROL bits, each acting when written with 1:
 
@@ -286,11 +290,11 @@ while another transfer is in flight, when four strips are already started and
 unfinished, and when WIDTH is 0 or above 128 or HEIGHT is 0.
 
 A START copies the registers as they stand at the ``ring_clk`` edge that takes
-its data word. In release 1.1 the copy includes OUT_RELU, so strips that follow
-each other with different settings each keep their own. ``ring_rst_n`` returns
-every register, OUT_RELU included, to its reset value, and a START after a ring
-reset therefore runs with OUT_RELU clear until QUANT3 is written again. A strip
-started before the ring reset keeps its copy. ``rst_n`` leaves the registers as
+its data word. In releases 1.1 and 1.2 the copy includes OUT_RELU, so strips
+that follow each other with different settings each keep their own.
+``ring_rst_n`` returns every register, OUT_RELU included, to its reset value, and
+a START after a ring reset therefore runs with OUT_RELU clear until QUANT3 is
+written again. A strip started before the ring reset keeps its copy. ``rst_n`` leaves the registers as
 they are and drops every started strip with its copy.
 
 CLEAR clears the sticky bits held in ``ring_clk`` at once and sends a clear to
@@ -312,8 +316,8 @@ loads 0b0001.
 ============ ====== ====== ===============================================
 Instruction  Code   Length Data register
 ============ ====== ====== ===============================================
-IDCODE       0x1    32     0x10DC0001 (1.0) or 0x20DC0001 (1.1), captured
-                           in Capture-DR
+IDCODE       0x1    32     0x10DC0001 (1.0), 0x20DC0001 (1.1) or
+                           0x30DC0001 (1.2), captured in Capture-DR
 MBIST_CTRL   0x8    1      Bit 0 RUN
 MBIST_STATUS 0x9    28     Captured status, shifted-in bits ignored
 SCAN_CFG     0xA    2      Bit 0 TEST_MODE, bit 1 REFUSED (capture only)
@@ -356,7 +360,10 @@ resolves late, this lasts one ``tck`` period longer. A capture more than three
 ``clk`` cycles and three ``tck`` periods after ``rst_n`` falls (62.1 ns at the
 given clocks) reads the cleared status. In simulation the last capture that
 reads DONE as 1 comes 42.0 ns after the fall, against the bound of three
-``clk`` cycles and two ``tck`` periods (42.1 ns) there.
+``clk`` cycles and two ``tck`` periods (42.1 ns) there. The testbench checks
+the bound in every release (run ``tap``). After a BIST run that set every FAIL
+bit, it captures MBIST_STATUS at several delays on both sides of the clear and
+once just past 62.1 ns, and a capture past the bound must read zero.
 
 SCAN_CFG.TEST_MODE sets ``test_mode``. A SCAN_CFG update while the engine is
 busy (a strip started or in flight, or BIST running) is refused. TEST_MODE then
@@ -436,8 +443,11 @@ Reset          START frame                     First input beat, ``clk`` edges
 ============== =============================== ===================================
 
 The spread comes from the phase of ``ring_clk`` against ``clk``. At power-up
-both rules apply. Simulation of 30 releases of each reset at random phases gave
-14 to 19 and 25 to 30 edges.
+both rules apply. The testbench checks both bounds in every release, the upper
+one with the late synchronizer included (run ``resets``). It releases each reset
+alone at eight phases of ``clk`` against ``ring_clk`` and fails on a first beat
+outside 13 to 21 edges after ``rst_n`` or 24 to 32 edges after ``ring_rst_n``.
+It measures 14 to 19 and 25 to 30 edges.
 
 At power-up the three resets must be asserted together, overlapping for at least
 the longest minimum length.

@@ -1,6 +1,56 @@
 HDC engine release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells and a revision that a metal change can move, so
+that the fixes after it can be made in metal alone. 111 groups of fourteen LVT
+cells (two inverters, two buffers, NAND2, NOR2, AOI22, OAI22, XOR2, two scan
+flops, a clock gate and a tie cell of each polarity) stand on a 20 um grid over
+the standard-cell area, with one in each control unit, every input tied and
+every output open. ID[3:0] and IDCODE[31:28] now come from four tie-cell
+wrappers, each with a tie cell of the other polarity beside it, and read
+revision 3: ID 0x48444303 and IDCODE 0x30DC0001. The function is otherwise
+that of release 1.1, and no port, clock, macro, other register, outline, pin,
+clock tree or power strap changes.
+
+The release was made as an ECO on the routed database of release 1.1. The RTL
+and testbench changes are patches in ``eco/eco2``, applied after release 1.1's
+to a copy of the sources. The ECO script placed 1,582 new cells on free sites,
+moved, resized and removed no released cell, and routed only the 246 new nets
+and the 31 released nets whose pins changed, with every other released wire
+held in place. The eight revision register inputs each gained one select ahead
+of the released cone. The specification describes the groups, their names and
+ties, and how a metal-only ECO uses them or flips a revision bit.
+
+.. image:: images/eco2.png
+   :width: 640
+   :alt: The spare groups on the engine, on the grid and in the control units, and the revision cells beside the register ring
+
+The ECO's sign-off run eco2-1 gave SIGNOFF PASS: setup +19.41 ps at SS (1.34 ps
+below release 1.1) and hold +7.6 ps at FF in every mode, equivalence of the ECO
+netlist to the patched RTL proved, the chain file unchanged from release 1.1,
+and the release 1.1 testbench runs passing on the patched RTL and the ECO
+netlist with the new ID and IDCODE. The project's own checks passed on the same
+layout, the spare check included.
+
+You build release 1.2's views, and read them back, with::
+
+   make eco2-src
+   make RELEASE=1.2 views
+   make RELEASE=1.2 views-check
+
+They go to ``build/views-1.2`` under the names of the table below, and the
+netlist holds the spares.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* No metal-only ECO has been run on this database yet.
+* The residual stage's output registers lost 1.34 ps to the coupling of the
+  new wires beside them, and stay the design's worst paths.
+
 Release 1.1
 -----------
 

@@ -8,6 +8,8 @@ merged, one strip of up to 128 columns at a time. It runs three 3x3 convolution
 layers over the strip with dilation rates 1, 2 and 3 and adds its own input back
 to the result. Because the three rates share no factor, the stack has no
 gridding. Release 1.1 adds an optional ReLU at the output, set for each strip.
+Release 1.2 adds spare cells and a revision that a metal change can move, so
+that later fixes need new metal masks only.
 
 Pixels enter on the west edge and leave on the east edge, one pixel of 16 INT8
 channels per 128-bit AXI4-Stream beat. The three layers run at the same time on
@@ -79,8 +81,9 @@ added, and the sum leaves on the output stream.
    * - Wrappers
      -
      - ``sram_256x64`` and ``sram_256x128`` (each gates its macro clock),
-       ``clock_gate``, ``sync_2ff``, ``reset_sync``; lockup latches are the
-       kit's DLLx1, placed by the scan stitch stage
+       ``clock_gate``, ``sync_2ff``, ``reset_sync``, and in release 1.2
+       ``revision_bit``; lockup latches are the kit's DLLx1, placed by the
+       scan stitch stage
 
 Layer schedule
 --------------
@@ -388,7 +391,8 @@ placement order after the first global placement. The longest chain is at most
 from one clock to the other. Chains are ordered within clock-leaf clusters to
 keep the hold repair of shift small. The only flops off the chains are the
 TAP registers, which hold ``test_mode``, and the reset synchronizers, so the
-TAP stays live in all modes.
+TAP stays live in all modes. The spare flops of release 1.2 are never clocked
+and join no chain either.
 
 In shift the tester drives ``clk`` and ``ring_clk`` from one source at 10 ns,
 and the lockup latches absorb the skew between their trees. In capture the
@@ -428,9 +432,9 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and an IDCODE
-whose version field gives the release (see Release 1.1). It starts BIST, reads
-its status and sets the scan configuration,
-and it is live in all four modes. Its instructions and data registers are
+whose version field gives the release (see Release 1.1 and Release 1.2). It
+starts BIST, reads its status and sets the scan configuration, and it is live in
+all four modes. Its instructions and data registers are
 given in the HDC engine interface (TAP).
 
 Timing budgets
@@ -710,5 +714,224 @@ checks, with the netlist BIST and scan shift simulations run on the ECO netlist
 and its chain file, and with equivalence proved between the ECO netlist and the
 patched RTL. Every release 1.0 testbench run must pass unchanged on the patched
 RTL and on the ECO netlist, the ID and IDCODE values aside, which shows that the
-output with OUT_RELU clear is that of release 1.0. ``make signoff`` runs the
-sign-off of release 1.0 and then that of the ECO.
+output with OUT_RELU clear is that of release 1.0. ``make signoff`` builds
+every release to its GDS and runs the sign-off of release 1.0 and then that of
+each ECO.
+
+Release 1.2
+-----------
+
+Release 1.1 has no spare cells, so any later fix, however small, would need a
+full set of masks. Release 1.2 adds groups of spare cells over the standard-cell
+area and takes the revision from tie cells that a metal change can move, so that
+the fixes after it can be made in metal alone. Its function is that of release
+1.1 apart from the revision, which moves to 3 because release 1.2 is a new set
+of base masks. No port, clock, macro or other register changes, and neither do
+the throughput, the outline, the pins, the clock tree or the power grid.
+
+================= =============== =============== ==============================
+Value             Release 1.0     Release 1.1     Release 1.2
+================= =============== =============== ==============================
+ID                0x48444301      0x48444302      0x48444303
+IDCODE            0x10DC0001      0x20DC0001      0x30DC0001
+Revision          constant 1      constant 2      3, from four tie-cell wrappers
+================= =============== =============== ==============================
+
+Revision bits
+~~~~~~~~~~~~~
+
+ID[3:0] and IDCODE[31:28] hold the same 4-bit revision. In release 1.2 it comes
+as four nets from four ``revision_bit`` wrappers in the top, ``u_revision_0`` to
+``u_revision_3``. Each wrapper holds a TIEHIx1_ASAP7_75t_R (``u_high``, pin H)
+and a TIELOx1_ASAP7_75t_R (``u_low``, pin L). Bits 0 and 1 are driven by
+``u_high`` and bits 2 and 3 by ``u_low``, which gives revision 3 (0011). The
+other tie cell of each bit is placed beside it and left unconnected, so that a
+metal change can move the bit to it. Synthesis keeps instantiated tie cells
+(dont_touch), the unconnected ones included.
+
+The changes to the RTL, the testbench and the design description are patches in
+``eco/eco2/`` (``rtl.patch``, ``tb.patch`` and ``design.patch``). Make applies
+them after the patches of release 1.1 to a copy of the sources in
+``build/eco2/src`` (``make eco2-src``). There is no model patch, because the
+reference model holds no ID or IDCODE.
+
+Revision in the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the revision is a constant folded into the ring read mux and the
+IDCODE capture logic, whose cones carry signed-off ``ring_clk`` and ``tck``
+paths. The ECO keeps those cones as they are and adds one 2:1 select ahead of
+each of eight register inputs. Each select is an AO22x1 that takes the select
+and its complement, and it passes the revision bit in place of the released
+cone when its decode is true.
+
+================================== ============ ================================ ============
+Registers                          Clock        Takes the revision bit on        Decode cells
+================================== ============ ================================ ============
+``u_cfg_ring.ring_out_data[3:0]``  ``ring_clk`` a ring read of ID                7
+``u_tap.dr_shift[31:28]``          ``tck``      Capture-DR with IDCODE selected  5
+================================== ============ ================================ ============
+
+A ring read of ID is a data word of a read frame to address 0x00 while the ring
+is out of reset. It is decoded from ``ring_in_valid``, ``ring_in_header``, the
+ring reset, ``node_live``, ``frame_open``, ``frame_here``, ``frame_write`` and
+``frame_address`` by two AND4, an AND3, a NAND3 and an OR4, with a NOR2 for the
+select and an OR2 for its complement. The IDCODE capture is decoded from the TAP
+state and instruction registers by an AND4, a NAND2 and an OR3, with a NOR2 and
+an OR2 for the select and its complement.
+
+The cells are named ``revision_ring_*`` and ``revision_tap_*``, the selects
+``revision_ring_mux_0`` to ``revision_ring_mux_3`` and ``revision_tap_mux_0``
+to ``revision_tap_mux_3``, and the bit nets ``revision_bit_0`` to
+``revision_bit_3``. The revision takes 28 cells: 8 tie cells, 12 decode cells
+and 8 selects. They are the only new cells on released paths, which run at
+4 ns (``ring_clk``) and 20 ns (``tck``). Their places are given in the HDC
+engine floorplan (Spare groups).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds fourteen LVT cells, the threshold of most of the design, because
+a metal change cannot swap an implant. They take 7.40 um of row and 2.0 um2 in
+all. Every input is tied to the group's own TIELO or TIEHI, as the table gives,
+so that every output is constant. The outputs are left open.
+
+====== ========== ======================================== =====================
+Label  Cell       Use                                      Inputs tied to
+====== ========== ======================================== =====================
+flop0  SDFHx1     Scan flop of the design, without reset   TIELO (D, SI, SE, CLK)
+flop1  SDFHx1     Scan flop of the design, without reset   TIELO (D, SI, SE, CLK)
+icg    ICGx1      Clock gate                               TIELO (CLK, ENA, SE)
+xor2   XOR2x1     Exclusive OR                             TIEHI
+aoi22  AOI22x1    AND-OR-invert                            TIEHI
+oai22  OAI22x1    OR-AND-invert                            TIEHI
+buf4   BUFx4      Buffer                                   TIEHI
+nand2  NAND2x1    NAND                                     TIEHI
+nor2   NOR2x1     NOR                                      TIELO
+buf2   BUFx2      Buffer                                   TIEHI
+inv2   INVx2      Inverter                                 TIELO
+inv1   INVx1      Inverter                                 TIELO
+tiehi  TIEHIx1    Drives ``spare_gNNN_high``, 14 pins
+tielo  TIELOx1    Drives ``spare_gNNN_low``, 15 pins
+====== ========== ======================================== =====================
+
+Every cell is named ``spare_gNNN_LABEL`` after its group and label (for example
+``spare_g012_nand2``), and the groups are numbered from the south-west, row by
+row of the grid. The flops and the clock gate are never clocked, and they join
+no scan chain and no clock net.
+
+Groups stand on a grid of 20 um squares counted from the core origin. Each
+square that holds standard cells gets a group on the free sites nearest its
+centre. A square whose centre falls on a macro, its halo or a channel takes the
+nearest rows with room instead. Distance is measured as wire runs, Manhattan from
+a cell's centre to the centre of its nearest group (the mean of the group's cell
+centres), and no standard cell may be more than 20 um from a group. The corner
+of a square is already 20 um from its centre, so where a group stands off its
+centre, the planner adds groups until every standard cell is within reach.
+
+Each control unit, where a functional fix is most likely, has a group of its
+own in its area: the scheduler (``u_scheduler``), the register ring
+(``u_cfg_ring``), the residual stage (``u_residual_out``), the TAP (``u_tap``)
+and BIST (``u_mbist``). A group lies in a unit's area when at least 10 of the
+unit's own named cells stand within 10 um (Manhattan) of its centre, and it is
+placed at the unit's densest spot.
+
+The planner counts filler and decap sites as free, and never a site under a
+macro or a placement blockage. It takes only sites where the new cell's pins
+reach free M2, which means two free M2 tracks over each signal pin (or every
+track that crosses the pin, if fewer) at 90 nm from released M2. The SDFHx1,
+ICGx1 and XOR2x1 have M2 inside, and that M2 must also clear released M2 by
+90 nm on its own and the neighbouring tracks. The router can then connect every
+tie with every released wire held.
+
+The spares are set dont_touch once their ties are connected, so that no repair
+uses or removes them. A dont_touch instance refuses new connections, so a later
+metal ECO must clear it on a spare before it rewires it (see Metal-only ECO).
+
+Base-layer ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 is made as an ECO on the routed database of release 1.1, in the way
+that release 1.1 was made on release 1.0. ``make flow`` and the release 1.1 ECO
+still rebuild their own databases, and ``make eco2`` followed by ``make
+eco2-final`` runs these steps on the final database of release 1.1:
+
+#. The planner (``flow/lib/spare_plan.py``) reads the final layout of release
+   1.1, finds the free sites and writes the plan of the spare groups, the
+   revision cells and the selects.
+#. The patch stage (``flow/lib/spare_patch.tcl``) removes the fill only under
+   each new cell and places the new cells on their planned sites with every
+   released cell held. The legalizer moved none of them. The stage then
+   connects the ties, the revision nets and the selects, and sets dont_touch
+   on the spares.
+#. The router routes only the new nets (246) and the released nets whose pins
+   changed (31). The latter are the eight old register-input nets, which now
+   end on the selects, and the 23 register-output and port nets that the
+   decode taps. Every other signal net is written as a special net, its wires
+   as fixed special wiring, into a scratch layout (``flow/lib/held_route.py``).
+   The router routes the 277 nets there (``flow/lib/held_route.tcl``) with no
+   violation. Their wiring is spliced back into the placed layout, which is
+   read back as the database (``flow/lib/spare_import.tcl``), so no released
+   wire moves. The kit has no antenna rules.
+#. The rows are refilled, and the final database, netlist and GDS are written
+   (``make eco2-gds``).
+
+The scan-chain definition traced from the ECO's database must equal that of
+release 1.1, because no new flop joins a chain (``make RELEASE=1.2
+check-chains-same``). The views of release 1.2 are built from the ECO's
+database with ``make RELEASE=1.2 views``, once ``make eco2-src`` has written the
+patched copy.
+
+The ECO has its own sign-off configuration with the same locked limits and a
+[frozen] table whose start is the final layout of release 1.1. It keeps the
+ports, pins and pin order, the outline, the placement, the clock tree and the M8
+and M9 wiring. Its list of exceptions is ``spare_*``, because the clock-tree
+check counts every spare flop and clock gate as a sink (333 of them). The frozen
+check fails on a listed name that matches no change it sees, and the revision
+cells and selects have no clock pin and move no released cell, so they are not
+in the list. They are counted in the cells added instead. The sign-off command
+counts 1,578 added cells, four fewer than the planner and the change report,
+which count 1,582. The cause of the difference was not traced. The ECO's goals
+bound the
+cells added at 1,977 (the planner's count and a quarter) and the cells removed,
+resized and moved at three each. The change report (``make eco2-changes``) lists
+every added cell by type and counts the nets rerouted.
+
+No mode's worst setup or hold slack may fall more than 5 ps below that of
+release 1.1, so setup must stay at +15.7 ps or better and hold at +2.6 ps or
+better in every mode. The run record of the ECO gives the sign-off slack of each
+mode against release 1.1's, with the nets rerouted. Equivalence is proved
+between the ECO netlist and the patched RTL. Every testbench run of release 1.1
+must pass on the patched RTL and on the ECO netlist with the new ID and IDCODE,
+which shows that the revision selects read the revision nets. The project's
+spare check (``make RELEASE=1.2 check-spares``) holds the final layout to the
+plan: the count of each spare type, the largest distance from a standard cell
+to its nearest group, the group in each control unit, the ties and the open
+outputs. ``make RELEASE=1.2 check-spares-bad`` sees it fail on a bad copy of the
+layout for each of these.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix after release 1.2 that the spares can carry changes metal and vias only.
+You make it on the final database of release 1.2 in these steps:
+
+#. Choose the spares from the groups nearest the fix. The plan report
+   (``build/eco2/layout/reports/eco2.plan.rpt``) lists each group with its
+   centre and the reason it was placed.
+#. Clear dont_touch on each spare that you use. The database holds it, and a
+   layout file does not carry it, so set it again on every other ``spare_*``
+   instance if you start from a DEF.
+#. Disconnect the spare's inputs from the group's tie nets and connect the
+   fix's nets. The group's tie cells keep any input that you leave unused
+   tied.
+#. Route only the changed nets with every released wire held, as the release
+   1.2 ECO does: write every other signal net as fixed special wiring into a
+   scratch layout, route there, and splice the new wiring back.
+#. Refill the rows and write the GDS.
+
+To give a metal-only revision its own number, flip the revision bits that
+change. To flip bit *N*, move the net ``revision_bit_N`` from the connected tie
+cell of ``u_revision_N`` to the other one beside it, which changes M1 and M2
+within a few microns. ID[*N*] and IDCODE[28 + *N*] change together. Give the new
+revision's ID and IDCODE values in the documents.

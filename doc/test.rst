@@ -8,10 +8,12 @@ the TAP works in the functional, BIST and scan modes alike.
 The behaviour at the ports is specified in the HDC engine interface (TAP and
 Memory BIST), and the scan chains are described in the HDC engine scan chains.
 
-This description covers releases 1.0 and 1.1. At the TAP they differ only in
-the IDCODE value. Release 1.1 adds a few flops to the scan chains, so each
-release comes with its own scan-chain definition, and it moves no memory
-macro, so the FAIL bit table holds for both.
+This description covers releases 1.0, 1.1 and 1.2. At the TAP they differ only
+in the IDCODE value. Release 1.1 adds a few flops to the scan chains, so it
+comes with its own scan-chain definition. Release 1.2 adds no flop to a chain,
+and its scan-chain definition is that of release 1.1. Its spare flops are never
+clocked and stand off the chains. Neither later release moves a memory macro,
+so the FAIL bit table holds for all three.
 
 Instructions
 ------------
@@ -40,19 +42,23 @@ that behaves as BYPASS.
 Data registers
 --------------
 
-IDCODE reads 0x10DC0001 in release 1.0 and 0x20DC0001 in release 1.1. Its
-manufacturer field holds 0, which is no JEDEC code, so you identify the engine
-by its part number and its position in the TAP chain, and the release by the
-version field.
+IDCODE reads 0x10DC0001 in release 1.0, 0x20DC0001 in release 1.1 and
+0x30DC0001 in release 1.2. Its manufacturer field holds 0, which is no JEDEC
+code, so you identify the engine by its part number and its position in the TAP
+chain, and the release by the version field.
 
-======= ===================== =========== ===========
-Bits    Field                 Release 1.0 Release 1.1
-======= ===================== =========== ===========
-31:28   Version               0x1         0x2
-27:12   Part number           0x0DC0      0x0DC0
-11:1    Manufacturer identity 0x000       0x000
-0       Fixed                 1           1
-======= ===================== =========== ===========
+======= ===================== =========== =========== ===========
+Bits    Field                 Release 1.0 Release 1.1 Release 1.2
+======= ===================== =========== =========== ===========
+31:28   Version               0x1         0x2         0x3
+27:12   Part number           0x0DC0      0x0DC0      0x0DC0
+11:1    Manufacturer identity 0x000       0x000       0x000
+0       Fixed                 1           1           1
+======= ===================== =========== =========== ===========
+
+The version field is the revision that ID bits 3:0 also give. In release 1.2 it
+comes from tie cells that a metal-only revision can move, and the documents of
+such a revision give its IDCODE.
 
 MBIST_CTRL:
 

@@ -72,6 +72,12 @@ Run                              Covers
 The release 1.0 runs must pass unchanged on release 1.1 with OUT_RELU clear,
 apart from the ID and IDCODE values that they expect.
 
+Release 1.2 adds no run. Its testbench, on its own patched copy, has the
+twelve runs of release 1.1 and expects ID 0x48444303 and IDCODE 0x30DC0001,
+so the ID and IDCODE reads of those runs on the ECO netlist show that the
+revision selects take the revision nets. The bound checks of the ``resets`` and
+``tap`` runs below are part of every release.
+
 The throughput figure is the cycle count from the first to the last output beat
 of the workload strip, divided by the beats less one. Its limit at ``P`` = 2 is
 72.1 cycles, and ``make bench-p1`` and ``make bench-p3`` run the workload and a
@@ -98,10 +104,16 @@ transfer was in flight during the reset, so STATUS must show DROPPED. Its effect
 is unknown, so a second pulse clears any strip that it may have left.
 
 The interface description also bounds the first input beat after a release
-from above and gives the outcome of a START whose data word meets the release
-of ``rst_n`` (Resets), and it bounds how long MBIST_STATUS can still read DONE
-after ``rst_n`` falls (TAP). These were measured in separate simulations of the
-release 1.0 RTL. The ``resets`` run does not yet check them.
+(Resets) and how long MBIST_STATUS can still read DONE after ``rst_n`` falls
+(TAP), and the testbench checks both bounds. The ``resets`` run releases each
+reset alone at eight phases, with a START sent as early as the reset allows,
+and fails on a first beat outside the bounds. The ``tap`` run captures
+MBIST_STATUS at six delays after ``rst_n`` falls, each after a BIST that set
+every FAIL bit, and fails on a capture past the bound that does not read zero,
+or when no capture read DONE. With ``+bound_shift=2`` both bounds are narrowed
+by two, and both runs fail. The outcome of a START whose data word meets the
+release of ``rst_n`` (Resets) was measured in separate simulations of the
+release 1.0 RTL, and no run checks it.
 
 The ``bist_fault`` run pulses ``rst_n`` for 20 ns after its BIST and requires the
 whole of MBIST_STATUS to read zero. The ``tap`` run does the same after a BIST

@@ -27,6 +27,7 @@ signoff-4 PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0       
 signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
 eco1-1    PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
 signoff-6 PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0         15,807 um2
+eco2-1    PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0         16,031 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -79,6 +80,11 @@ at SS, TT and FF, with the command's own extraction.
 signoff-5 (the same final DEF and figures) and release 1.1 as in eco1-1 (the
 same final DEF), both SIGNOFF PASS. The row gives release 1.1.
 
+(13) Release 1.2, the spare cell ECO on the layout of release 1.1: the ECO's own
+sign-off run (``signoff/hdc_engine_eco2.toml``) with ``--record``, every mode
+at SS, TT and FF, with the command's own extraction. The cell area holds the
+spares.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -86,9 +92,10 @@ functional power window (see signoff-4). That run renewed the cycles a pixel
 (71.93) and added the window's two figures. Its other 14 figures are those that signoff-2, the last whole run with
 ``--record``, wrote. signoff-3 and signoff-5 were held to the file and did not
 write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
-by eco1-1, and signoff-6 was held to them.
+by eco1-1, and signoff-6 was held to them. Those of release 1.2
+(``hdc_engine_eco2``) were written by eco2-1.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 and ci-2 (the time of the CI run, ci-2 with release 1.1). eco1-1 also holds the runs of the ECO that
-failed on the way to it.
+ci-1 and ci-2 (the time of the CI run, ci-2 with release 1.1). eco1-1 and eco2-1
+also hold the runs of their ECOs that failed on the way.
