@@ -97,5 +97,6 @@ by eco1-1, and signoff-6 was held to them. Those of release 1.2
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 and ci-2 (the time of the CI run, ci-2 with release 1.1). eco1-1 and eco2-1
+ci-1, ci-2 and ci-3 (the time of the CI run, ci-2 with release 1.1 and ci-3
+with release 1.2). eco1-1 and eco2-1
 also hold the runs of their ECOs that failed on the way.
