@@ -33,7 +33,11 @@ below release 1.1) and hold +7.6 ps at FF in every mode, equivalence of the ECO
 netlist to the patched RTL proved, the chain file unchanged from release 1.1,
 and the release 1.1 testbench runs passing on the patched RTL and the ECO
 netlist with the new ID and IDCODE. The project's own checks passed on the same
-layout, the spare check included.
+layout, the spare check included. The whole run signoff-7 (``make signoff`` on a
+fresh checkout of commit cbb4af0, the release commit) rebuilt the three
+releases, each to its signed-off final DEF byte for byte, and gave SIGNOFF PASS
+for each, with every step passed. The release bars (``signoff run --release``)
+on release 1.2's configuration passed on the same build, with nothing open.
 
 You build release 1.2's views, and read them back, with::
 

@@ -28,6 +28,7 @@ signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0       
 eco1-1    PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
 signoff-6 PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0         15,807 um2
 eco2-1    PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0         16,031 um2
+signoff-7 PASS (14)     +19.4 ps (14) 0 ps (14)    +7.6 ps   none       0         16,031 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -85,6 +86,10 @@ sign-off run (``signoff/hdc_engine_eco2.toml``) with ``--record``, every mode
 at SS, TT and FF, with the command's own extraction. The cell area holds the
 spares.
 
+(14) ``make signoff`` on a fresh checkout of commit cbb4af0: releases 1.0, 1.1
+and 1.2 with the final DEFs of signoff-5, eco1-1 and eco2-1, all SIGNOFF PASS.
+The row gives release 1.2.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -93,7 +98,8 @@ functional power window (see signoff-4). That run renewed the cycles a pixel
 ``--record``, wrote. signoff-3 and signoff-5 were held to the file and did not
 write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
 by eco1-1, and signoff-6 was held to them. Those of release 1.2
-(``hdc_engine_eco2``) were written by eco2-1.
+(``hdc_engine_eco2``) were written by eco2-1, and signoff-7 was held to all
+three.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
