@@ -36,3 +36,7 @@ run of ci-2. The release 1.2 step builds the release 1.1 ECO's final stage,
 plans the spares, places and routes them, fills, and runs the spare check with
 its five bad copies, in 149 s. Its equivalence check proves the final database
 in 16 s.
+
+``make test`` then passed again on a fresh checkout of commit e7c64d4, the
+release records, in 17.7 minutes (1,063 s), with the release 1.2 layout step at
+152 s and the layout checks at 15.3 minutes.
