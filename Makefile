@@ -19,6 +19,7 @@ BUILD := build
 RELEASE ?= 1.0
 ECO_BUILD := $(BUILD)/eco1
 ECO2_BUILD := $(BUILD)/eco2
+ECO3_BUILD := $(BUILD)/eco3
 
 ifeq ($(RELEASE),1.0)
 DESIGN_JSON := design.json
@@ -28,8 +29,8 @@ SIGNOFF_NAME := $(TOP)
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR = $(FLOW_BUILD)
 FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
-else ifneq ($(filter 1.1 1.2,$(RELEASE)),)
-RELEASE_BUILD := $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(ECO2_BUILD))
+else ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
+RELEASE_BUILD := $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(ECO2_BUILD),$(ECO3_BUILD)))
 DESIGN_JSON := $(RELEASE_BUILD)/design.json
 SOURCE_DIR := $(RELEASE_BUILD)/src/
 RELEASE_SUFFIX := -$(RELEASE)
@@ -55,7 +56,7 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing: make $(notdir $(RELEASE_BUILD))-src writes the ECO's sources before a make with RELEASE=$(RELEASE))
 endif
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -89,6 +90,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/picture.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include checks/spares.mk
