@@ -47,6 +47,27 @@ max = 3
 figure = "cells_moved"
 max = 3
 
+# Slack, each mode at SS, at most 5 ps below release 1.1's
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0157
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.0157
+
+[[goal]]
+figure = "setup_slack_scan_shift_SS_ns"
+min = 0.5147
+
+[[goal]]
+figure = "setup_slack_scan_capture_SS_ns"
+min = 0.3132
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0026
+
 # Modes
 
 [[mode]]
