@@ -13,9 +13,10 @@ export FLOW_HOME PDK_ROOT
 BUILD := build
 
 # Release
-# Releases 1.1 and 1.2 are ECOs, 1.1 on release 1.0's routed database and 1.2 on release 1.1's. With RELEASE=1.1 or
-# 1.2 the checks, the views and the sign-off take that ECO's patched copy of the sources, its synthesized netlist and
-# its layout, and write to folders of their own. The flow's stages stay release 1.0's under every setting.
+# Releases 1.1 to 1.3 are ECOs, 1.1 on release 1.0's routed database, 1.2 on release 1.1's and 1.3 on release 1.2's.
+# With RELEASE=1.1, 1.2 or 1.3 the checks, the views and the sign-off take that ECO's patched copy of the sources, its
+# synthesized netlist and its layout, and write to folders of their own. The flow's stages stay release 1.0's under
+# every setting.
 RELEASE ?= 1.0
 ECO_BUILD := $(BUILD)/eco1
 ECO2_BUILD := $(BUILD)/eco2
@@ -114,7 +115,8 @@ CI_STEPS ?= 5
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
-    test-eco-src test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq
+    test-eco-src test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq \
+    test-eco3-src test-eco3-function test-eco3 test-eco3-eq
 
 test:
 	@start=$$(date +%s); \
@@ -124,7 +126,8 @@ test:
 	exit $$status
 
 test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing test-eco-src \
-    test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq
+    test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src \
+    test-eco3-function test-eco3 test-eco3-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -199,6 +202,25 @@ test-eco2: test-eco2-src test-eco
 test-eco2-eq: test-eco2
 	$(call ci_step,eco2 equivalence,$(MAKE) --no-print-directory RELEASE=1.2 eq)
 
+# Release 1.3
+# The metal-only ECO starts from release 1.2's final database. Its route is checked for kept wiring and layers as it
+# runs, and the spare check and the mask comparison, each with its bad cases, run on its final layout.
+ECO3_SIGNOFF_CONFIG := signoff/$(TOP)_eco3.toml
+
+test-eco3-src:
+	$(call ci_step,eco3 sources,$(MAKE) --no-print-directory eco3-synth)
+
+test-eco3-function: test-eco3-src test-eco2-function
+	$(call ci_step,eco3 function,signoff run $(ECO3_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_ECO_JOBS) \
+	    --out $(CI_OUT)/function-1.3)
+
+test-eco3: test-eco3-src test-eco2
+	$(call ci_step,eco3,$(MAKE) --no-print-directory eco3-gds eco2-gds && \
+	    $(MAKE) --no-print-directory RELEASE=1.3 check-spares check-spares-bad check-masks check-masks-bad)
+
+test-eco3-eq: test-eco3
+	$(call ci_step,eco3 equivalence,$(MAKE) --no-print-directory RELEASE=1.3 eq)
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
@@ -222,9 +244,13 @@ SIGNOFF_DIR ?= build/signoff
 OWN_CHECKS := bump-sources-check bump-sources-check-bad $(FLOORPLAN_CHECKS) check-chains \
     check-chains-bad scan-sim scan-sim-broken netsim netsim-bad netsim-capture netsim-capture-bad eq eq-bad \
     check-hold-area check-slvt-share check-figures-bad bench-p1 bench-p3
-# Release 1.2 adds the spare check and holds its chains to release 1.1's.
+# Release 1.2 adds the spare check and holds its chains to release 1.1's. Release 1.3 holds its chains to release 1.2's
+# and its masks to M1 to M4 and their vias.
 ifeq ($(RELEASE),1.2)
 OWN_CHECKS += check-spares check-spares-bad check-chains-same check-chains-same-bad
+endif
+ifeq ($(RELEASE),1.3)
+OWN_CHECKS += check-spares check-spares-bad check-chains-as-1.2 check-chains-as-1.2-bad check-masks check-masks-bad
 endif
 # The whole run also reads back the hand-off views, which CI does not build.
 SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
@@ -233,13 +259,14 @@ SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.1 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.2 || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1 or 1.2"; exit 1; fi; \
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.3 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2 or 1.3"; exit 1; fi; \
 	echo "signoff: every release passed or is listed in signoff/pending"
 
 # Sign off the release in hand
@@ -265,6 +292,10 @@ signoff-1.1:
 signoff-1.2:
 	$(MAKE) --no-print-directory eco2-gds eco2-src
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff-1.2
+
+signoff-1.3:
+	$(MAKE) --no-print-directory eco3-gds eco3-src
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff-1.3
 endif
 
 # The committed bump sources must follow the final layout.

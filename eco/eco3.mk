@@ -98,3 +98,72 @@ eco3-plan: $(ECO3_PLAN)
 eco3: $(ECO3_LAYOUT)/2_route.odb
 eco3-final: $(ECO3_LAYOUT)/11_final.odb
 eco3-gds: $(ECO3_LAYOUT)/$(FLOW_BLOCK).final.gds
+
+# Print what the ECO changed: the spares used, the ties of their unused inputs, the revision flips, and the nets
+# changed and routed with the layers of their new wiring
+ECO3_CHANGES := $(ECO3_LAYOUT)/reports/eco3.changes.rpt
+$(ECO3_CHANGES): $(ECO3_LAYOUT)/11_final.odb
+	{ cat $(ECO3_LAYOUT)/reports/eco3.plan.rpt; echo; echo "Wiring"; cat $(ECO3_LAYOUT)/reports/2_route.cut.rpt \
+	    $(ECO3_LAYOUT)/reports/2_route.branches.rpt; } > $@
+
+.PHONY: eco3-changes eco3-picture
+eco3-changes: $(ECO3_CHANGES)
+	cat $(ECO3_CHANGES)
+
+# Draw the ECO's layout with the used spares and the flipped ties marked, and the area of the change
+$(PICTURE_BUILD)/eco3.png: $(ECO3_LAYOUT)/11_final.odb $(ECO3_PLAN_JSON) flow/lib/metal_picture.py flow/lib/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) flow/lib/metal_picture.py --def $(ECO3_LAYOUT)/$(FLOW_BLOCK).final.def --plan $(ECO3_PLAN_JSON) \
+	    --tech-lef $(ECO3_TECH_LEF) --lef $(PICTURE_LEFS) --out $@ --zoom $(PICTURE_BUILD)/eco3_zoom.png
+
+doc/images/eco3.png: $(PICTURE_BUILD)/eco3.png
+	mkdir -p doc/images
+	cp $< $@
+	cp $(PICTURE_BUILD)/eco3_zoom.png doc/images/eco3_zoom.png
+
+eco3-picture: doc/images/eco3.png
+
+# The chains traced from the ECO's database must be release 1.2's, because no flop changes.
+ECO3_CHAINS_DIR := $(BUILD)/scan-1.3
+.PHONY: check-chains-as-1.2 check-chains-as-1.2-bad
+check-chains-as-1.2: $(BUILD)/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
+	$(MAKE) --no-print-directory RELEASE=1.2 $(BUILD)/views-1.2/$(TOP).scan_chains
+	@cmp $(BUILD)/views-1.2/$(TOP).scan_chains $< || \
+	    { echo "check-chains-as-1.2: FAIL $< differs from release 1.2's"; exit 1; }
+	@echo "check-chains-as-1.2: $< equals release 1.2's chain file"
+
+# A chain file with two flops swapped must fail the comparison.
+check-chains-as-1.2-bad: $(BUILD)/views$(RELEASE_SUFFIX)/$(TOP).scan_chains
+	@mkdir -p $(ECO3_CHAINS_DIR)
+	awk '/^flop / && ++seen == 2 { second = $$0; next } /^flop / && seen == 3 { print; print second; next } { print }' \
+	    $< > $(ECO3_CHAINS_DIR)/swapped.scan_chains
+	@if cmp -s $(BUILD)/views-1.2/$(TOP).scan_chains $(ECO3_CHAINS_DIR)/swapped.scan_chains; then \
+	    echo "check-chains-as-1.2-bad: FAIL the swapped chain file equals release 1.2's"; exit 1; \
+	fi
+	@echo "check-chains-as-1.2-bad: the chain file with two flops swapped differs from release 1.2's, as it must"
+
+# Compare the masks of releases 1.2 and 1.3 layer by layer
+# Only M1 to M4 and the vias between them may differ; a change on a base layer or above M4 fails.
+ECO3_MASKS_DIR := $(BUILD)/masks-1.3
+ECO3_MASK_LAYERS := M1 M2 M3 M4 V1 V2 V3 M1.PIN M2.PIN M3.PIN M4.PIN
+ECO3_MASKS = python3 checks/compare_masks.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+    --allowed $(ECO3_MASK_LAYERS)
+.PHONY: check-masks check-masks-bad
+check-masks: $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.gds $(ECO3_LAYOUT)/$(FLOW_BLOCK).final.gds
+	@mkdir -p $(ECO3_MASKS_DIR)
+	$(ECO3_MASKS) --before $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.gds --after $(ECO3_LAYOUT)/$(FLOW_BLOCK).final.gds \
+	    --report $(ECO3_MASKS_DIR)/masks.rpt
+
+# A copy with one cell moved by a site and one M5 shape added must fail, naming the base layers and M5.
+check-masks-bad: $(ECO3_LAYOUT)/$(FLOW_BLOCK).final.gds tests/cases/masks_bad/make_case.py
+	@mkdir -p $(ECO3_MASKS_DIR)
+	python3 tests/cases/masks_bad/make_case.py $< $(ECO3_MASKS_DIR)/moved.gds
+	@if $(ECO3_MASKS) --before $(ECO2_LAYOUT)/$(FLOW_BLOCK).final.gds --after $(ECO3_MASKS_DIR)/moved.gds \
+	    --report $(ECO3_MASKS_DIR)/moved.rpt > $(ECO3_MASKS_DIR)/moved.log 2>&1; then \
+	    echo "check-masks-bad: FAIL the copy with a moved cell and an M5 shape passed"; exit 1; \
+	fi
+	@grep "FAIL layers outside.*M5" $(ECO3_MASKS_DIR)/moved.log || \
+	    { echo "check-masks-bad: the failure does not name M5"; exit 1; }
+	@grep -q "^compare_masks: GATE\|^compare_masks: V0" $(ECO3_MASKS_DIR)/moved.log || \
+	    { echo "check-masks-bad: the moved cell's base layers are not listed"; exit 1; }
+	@echo "check-masks-bad: the copy with a moved cell and an M5 shape failed, as it must"
