@@ -47,3 +47,19 @@ hdc_engine_eco2,setup_slack_ns,0.019411
 hdc_engine_eco2,synth_cells,90974
 hdc_engine_eco2,timed_endpoints,170190
 hdc_engine_eco2,wire_length_um,765883
+hdc_engine_eco3,bench_cycles_per_pixel,71.93
+hdc_engine_eco3,bench_workload_from_ns,14197.9
+hdc_engine_eco3,bench_workload_to_ns,86988.8
+hdc_engine_eco3,cell_area_um2,16031.3
+hdc_engine_eco3,core_area_um2,56534.9
+hdc_engine_eco3,die_area_um2,58129
+hdc_engine_eco3,excepted_endpoints,986
+hdc_engine_eco3,exceptions,24
+hdc_engine_eco3,hold_slack_ns,0.007625
+hdc_engine_eco3,max_delays_ns,0.709
+hdc_engine_eco3,period_ns,0.709
+hdc_engine_eco3,power_mw,161.757
+hdc_engine_eco3,setup_slack_ns,0.019411
+hdc_engine_eco3,synth_cells,91102
+hdc_engine_eco3,timed_endpoints,170190
+hdc_engine_eco3,wire_length_um,765990
