@@ -16,14 +16,19 @@ the review of release 1.1, the output ReLU made as a functional ECO, for which
 the reviewer read the requirements and the whole plan with the change. DR-28 to
 DR-32 come from the review of release 1.2, the spare cells and the
 metal-programmable revision made as a base-layer ECO, which was read in the
-same way.
+same way. DR-33 to DR-39 come from the review of release 1.3, the refusal of a
+weight word with layer number 3 made as a metal-only ECO. Its reviewer also had
+the released RTL and the metal-only ECO procedure to work cases through, found
+the function correct against the RTL, and found faults in the layout and the
+sign-off set-up only.
 
 The last column names the testbench run (workload, strips, backpressure,
 bist_fault, bist_busy, weights, ring, resets, tap, and for release 1.1
 relu and relu_resets) or the check that covers
 the case. Checks on the placed or routed netlist that are marked for the first
 full layout pass are run there. eco1-1 is the run record of the release 1.1
-ECO, and eco2-1 and signoff-7 are the run records of release 1.2.
+ECO, eco2-1 and signoff-7 are the run records of release 1.2, and eco3-1 is
+the run record of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +320,85 @@ ECO, and eco2-1 and signoff-7 are the run records of release 1.2.
      - ``spare_*`` stands in the frozen list, which covers the clock tree as
        well as the placement.
      - the frozen check of the ECO's sign-off run, which allows 333 sinks
+   * - DR-33
+     - Release 1.2 routed each net whose pins changed from scratch. The
+       revision bit nets run tens of microns from their tie cells to the IDCODE
+       registers, and the register ring's nets that the fix taps have M5
+       wiring, so a whole reroute would take out wires above M4 and change
+       those masks even with every new wire on M1 to M4.
+     - serious
+     - A changed net keeps its released wiring. Only the piece to a pin that it
+       loses is cut back, and only a new pin is routed to the kept wiring, on
+       M1 to M4. M5 to M9 and their vias are frozen layers.
+     - the frozen check of the release 1.3 sign-off run, and the GDS layer
+       comparison in eco3-1
+   * - DR-34
+     - Release 1.2 ties every AOI22 and OAI22 input high. An OAI22 used as a
+       NAND2 with its other two inputs left on TIEHI gives a constant 0, and
+       WEIGHT_REF would then no longer be set even for the refusals that
+       release 1.2 reports. The
+       spare check as planned also expected every input of a used spare to be
+       off the ties.
+     - serious
+     - Each unused input of a used spare is tied to the level that does not
+       control its cell, which can move it to the other tie net. The spare
+       check reads the expected tie of each such input from the plan.
+     - equivalence of the ECO netlist to the patched RTL, and the spare check of
+       release 1.3 with its bad copy that puts one such input on the wrong tie
+   * - DR-35
+     - The sign-off command counted 1,578 cells added in release 1.2 and the
+       plan 1,582. The four missing are as many as the revision tie cells
+       without a signal pin. If the command takes such a cell for fill, the
+       flip to revision 4 gives three tie cells a pin and takes it from three
+       others, so it sees three cells added and three removed, and goals of
+       zero and the placement keep fail.
+     - serious
+     - The count was traced on a scratch copy of release 1.2 with bit 0 moved
+       to its TIELO: the command counted one cell added and one removed, and
+       placement and the base layers saw no change. A cell with no signal pin
+       on a net is not counted. The goals allow exactly three cells added and
+       three removed. The tie cells are not named in an except list, because
+       the check fails an except name that matches no change its keep items
+       see (seen on the same copy).
+     - the frozen check and the goals of the release 1.3 sign-off run, and the
+       account of the count in eco3-1
+   * - DR-36
+     - The command's setup figure is the worst over all modes and corners. A
+       single goal of +14.4 ps would let scan capture fall from +317.6 ps to
+       +20 ps unnoticed, and release 1.2's own configuration bounded no slack
+       at all.
+     - serious
+     - Setup goals stand for each mode at SS (+14.4 ps in func and bist,
+       +515.1 ps in scan shift, +312.6 ps in scan capture), with a hold goal of
+       +2.6 ps. Release 1.2's configuration gets goals of the same kind against
+       release 1.1.
+     - the per-mode setup goals and the hold goal in both the release 1.2 and
+       the release 1.3 sign-off configurations
+   * - DR-37
+     - The released cone of WEIGHT_REF already holds the synchronous ring reset.
+       A set term ORed after it would set WEIGHT_REF when the fourth write of a
+       word with layer number 3 meets the first edge of a ring reset.
+     - minor
+     - The new term includes the released ring reset, on the second input of
+       the OAI22's first pair.
+     - equivalence of the ECO netlist to the patched RTL. The testbench case
+       of release 1.3 with the ring reset asserted in the cycle of the fourth
+       write checks that WEIGHT_REF stays clear, but cannot catch this fault:
+       with a ring reset of the specified length, the reset edges after the
+       first clear the bit again. Only a one-edge pulse, shorter than the
+       specification allows, exposes it.
+   * - DR-38
+     - Release 1.2 kept M2 clear over the spare pins only of release 1.1's
+       wires. Its own tie and revision wiring stays in place in release 1.3 and
+       can shut in a spare's pins, as the router's access error in the first
+       build of eco2-1 showed.
+     - minor
+     - The planner checks pin access on the release 1.2 layout before it
+       chooses the spares.
+     - the route of the release 1.3 ECO, with no access error
+   * - DR-39
+     - The metal-only procedure of release 1.2 ended with a refill, which
+       changes the fill and breaks the keep of the base layers.
+     - minor
+     - The procedure has no refill step.
+     - the frozen check of the base layers in the release 1.3 sign-off run

@@ -94,6 +94,22 @@ not by ID straps. A unicast frame with HOPS = 0 is carried out by the first
 engine on the ring and one with HOPS = n by the engine n places further on. A
 broadcast write reaches all of them.
 
+The ID register (address 0x00) reads the same in all eight engines. It is
+0x48444301 in release 1.0, 0x48444302 in release 1.1, 0x48444303 in release 1.2
+and 0x48444304 in release 1.3, and bits 3:0 give the revision. Your driver can
+read it to learn which behaviour to expect.
+
+A weight word whose WADDR bits 9:8 are 3 names no layer, and no release writes
+it into a memory. From release 1.3 the engine refuses it and sets
+STATUS.WEIGHT_REF, so a host that writes a wrong layer number sees the sticky
+bit at its next STATUS read, as for any refused word. The word still takes one
+transfer to ``clk``, so PENDING rises as it does for a word that is taken. A
+broadcast word with layer number 3 sets WEIGHT_REF in every engine. Releases
+1.0 to 1.2 answer such a word as taken and set nothing, so there a wrong layer
+number goes unseen. What STATUS shows in each case, including a refused word
+that meets another transfer, a ring reset or CLEAR, is given in the HDC engine
+interface (Words with layer number 3).
+
 Every pin of the ring and the TAP is on M5 at the south edge (y = 0), 0.024 um
 wide.
 
@@ -172,7 +188,7 @@ the instruction path through the eight engines is 32 bits long.
 Instruction  Code   Data register
 ============ ====== ===========================================
 IDCODE       0x1    32 bits, 0x10DC0001 (1.0), 0x20DC0001 (1.1),
-                    0x30DC0001 (1.2)
+                    0x30DC0001 (1.2), 0x40DC0001 (1.3)
 MBIST_CTRL   0x8    1 bit, RUN
 MBIST_STATUS 0x9    28 bits, DONE, RUNNING, REFUSED and FAIL
 SCAN_CFG     0xA    2 bits, TEST_MODE and REFUSED
@@ -181,8 +197,8 @@ BYPASS       0xF    1 bit
 
 All engines return the same IDCODE, so you tell them apart by their position
 in the chain. The version field (bits 31:28) gives the revision, which a
-metal-only revision after release 1.2 can move. ``tdo`` changes on the falling
-edge of ``tck``.
+metal-only revision after release 1.2 can move. Release 1.3 is the first such
+revision, with revision 4. ``tdo`` changes on the falling edge of ``tck``.
 
 Streams, clocks and resets
 --------------------------

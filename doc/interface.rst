@@ -7,12 +7,13 @@ on ``tck`` and the scan ports. This page gives everything that can be observed a
 these ports, so that you can write a testbench or a driver from it alone. Timing
 budgets and pin sides are in the specification.
 
-It covers releases 1.0, 1.1 and 1.2. Release 1.1 adds an optional ReLU at the
+It covers releases 1.0 to 1.3. Release 1.1 adds an optional ReLU at the
 output, set for each strip by QUANT3 bit 24 (OUT_RELU), and changes the ID and
 IDCODE values. Release 1.2 has the function of release 1.1 and changes only the
-ID and IDCODE values again. Every other port, register, value and timing is the
-same in all three releases, and a value that belongs to some releases alone is
-marked with them.
+ID and IDCODE values again. Release 1.3 refuses a weight word with layer number
+3 and changes the ID and IDCODE values. Every other port, register, value and
+timing is the same in all four releases, and a value or behaviour that belongs
+to some releases alone is marked with them.
 
 Ports
 -----
@@ -83,12 +84,12 @@ Weights are signed 8-bit. ``acc`` is a 32-bit signed sum, which cannot overflow.
 arithmetic shift and ``S`` runs from 0 to 63. The final output channel adds
 the engine's own input pixel at the same row and column to layer 3's output::
 
-   out = sat8(layer3 + input)           release 1.0, and 1.1 and 1.2 with OUT_RELU clear
-   out = max(0, sat8(layer3 + input))   releases 1.1 and 1.2 with OUT_RELU set
+   out = sat8(layer3 + input)           release 1.0, and 1.1 to 1.3 with OUT_RELU clear
+   out = max(0, sat8(layer3 + input))   releases 1.1 to 1.3 with OUT_RELU set
 
 ``sat8`` saturates to -128..127. OUT_RELU is the value that the strip's START
 copied, so it holds for every output pixel of that strip. With OUT_RELU clear,
-releases 1.1 and 1.2 give the output of release 1.0 bit for bit.
+releases 1.1 to 1.3 give the output of release 1.0 bit for bit.
 
 Strips follow each other without draining. A strip's rows never see another
 strip's rows.
@@ -204,6 +205,7 @@ Address Name        Access Reset            Contents
 0x00    ID          RO     0x48444301 (1.0) Block identification and release,
                            0x48444302 (1.1) revision in bits 3:0
                            0x48444303 (1.2)
+                           0x48444304 (1.3)
 0x01    CONTROL     WO     0                Commands, see below
 0x02    STATUS      RO     0                State and sticky errors, see below
 0x03    WIDTH       RW     128              Bits 7:0, strip width W, 1 to 128
@@ -211,7 +213,7 @@ Address Name        Access Reset            Contents
 0x05    QUANT1      RW     0x00000001       Layer 1: bits 15:0 M, bits 21:16 S
 0x06    QUANT2      RW     0x00000001       Layer 2: bits 15:0 M, bits 21:16 S
 0x07    QUANT3      RW     0x00000001       Layer 3: bits 15:0 M, bits 21:16 S, and
-                                            bit 24 OUT_RELU (1.1, 1.2), see below
+                                            bit 24 OUT_RELU (1.1 to 1.3), see below
 0x08    WADDR       RW     0                Bits 7:0 word address, bits 9:8 layer 0 to 2
 0x09    WDATA       WO                      Weight data, four writes a word
 ======= =========== ====== ================ ==========================================
@@ -268,16 +270,83 @@ A weight word is 128 bits and holds the 16 output-channel weights of one tap and
 one input channel of one layer, output channel *o* in bits 8o+7..8o. The word for
 ``tap`` and input channel ``c`` lies at address 16 x tap + c, so a layer uses
 addresses 0 to 143. Write WADDR first, then four WDATA words, lowest 32 bits
-first. A word for layer 3 (WADDR bits 9:8 equal to 3) changes no memory. The
-fourth WDATA write sends the word and adds one to WADDR bits 7:0,
-whether the word is taken or refused, so a layer's 144 words load in sequence
-after one WADDR write. A write to WADDR restarts the count of four.
+first. WADDR bits 9:8 give the layer as 0 to 2, for layers 1 to 3. The fourth
+WDATA write sends the word and adds one to WADDR bits 7:0, whether the word is
+taken or refused, so a layer's 144 words load in sequence after one WADDR
+write. A write to WADDR restarts the count of four.
 
 A weight word is taken only while the engine is idle: no strip started or in
 flight, no BIST running, ``test_mode`` clear and no transfer in flight.
 Otherwise it is refused, the weight memory is unchanged and WEIGHT_REF is set.
 Words sent back to back at the full ring rate (one word every eight
 ``ring_clk`` cycles) are all taken.
+
+Words with layer number 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word whose WADDR bits 9:8 are 3 names no weight memory and never changes one.
+In releases 1.0 to 1.2 it is answered as taken when the engine is idle and no
+transfer is in flight, and it sets nothing. From release 1.3 it is refused.
+WEIGHT_REF is set at the ``ring_clk`` edge that takes the data word of its
+fourth WDATA write (the fourth write below), and WADDR bits 7:0 still advance.
+The word still crosses to ``clk`` like any other, so PENDING is high for its
+transfer, and ``clk`` writes nothing for it. If the engine is busy, ``clk``
+also answers the word as refused, which leaves WEIGHT_REF set. A STATUS read
+in the next frame already shows WEIGHT_REF, and PENDING while the transfer
+lasts.
+
+Changing the layer takes a WADDR write, so the fourth writes of a word with
+layer number 3 and a word for another layer are at least ten ``ring_clk``
+cycles apart. At the given clocks the first word's transfer has then ended, as
+it has for words sent at the full ring rate. A second word whose fourth write
+comes while PENDING is still high, for example while ``rst_n`` holds the
+``clk`` side in reset, is refused as a word during a transfer. CLEAR and a WDATA
+write are separate frames, so they never meet at one edge.
+
+The table gives what STATUS shows in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Word with layer number 3
+     - PENDING
+     - WEIGHT_REF
+   * - Alone
+     - Rises at the fourth write, stays high for the word's own transfer and
+       then falls
+     - Set at the fourth write
+   * - Followed by a word for layer 0 to 2
+     - High for the first word's transfer and then for the second's. A second
+       word whose fourth write comes while PENDING is still high is refused and
+       does not cross.
+     - Set at the first word's fourth write and kept. The second word is written
+       unless it was refused.
+   * - After a word for layer 0 to 2
+     - High for the first word's transfer and then for the second's. A word with
+       layer number 3 whose fourth write comes while PENDING is still high does
+       not cross.
+     - Set at the fourth write of the word with layer number 3, in both cases.
+       The first word is written as usual.
+   * - While a start, weight or clear transfer is in flight
+     - Shows only the transfer in flight, which ends as it would without the
+       word. The word does not cross.
+     - Set at the fourth write, once
+   * - Fourth write in the cycle in which ``ring_rst_n`` is asserted, at the
+       first edge at which it resets the ring's registers
+     - Low. The word is not taken and no transfer starts.
+     - Low. The reset wins over the refusal, and WADDR returns to 0.
+   * - After CLEAR
+     - As for a word alone, or as during a transfer if the clear's own transfer
+       is still in flight
+     - Cleared by CLEAR and set again at the fourth write
+   * - Followed by CLEAR while the word's transfer is in flight
+     - High until the clear, which waits, has followed the word's transfer
+     - Cleared by CLEAR. Set again when the answer returns only if the engine
+       was busy and ``clk`` refused the word.
+
+A ring reset that acts after the fourth write clears WEIGHT_REF with every
+other register of the ring.
 
 Start and clear
 ~~~~~~~~~~~~~~~
@@ -290,7 +359,7 @@ while another transfer is in flight, when four strips are already started and
 unfinished, and when WIDTH is 0 or above 128 or HEIGHT is 0.
 
 A START copies the registers as they stand at the ``ring_clk`` edge that takes
-its data word. In releases 1.1 and 1.2 the copy includes OUT_RELU, so strips
+its data word. From release 1.1 the copy includes OUT_RELU, so strips
 that follow each other with different settings each keep their own.
 ``ring_rst_n`` returns every register, OUT_RELU included, to its reset value, and
 a START after a ring reset therefore runs with OUT_RELU clear until QUANT3 is
@@ -316,8 +385,9 @@ loads 0b0001.
 ============ ====== ====== ===============================================
 Instruction  Code   Length Data register
 ============ ====== ====== ===============================================
-IDCODE       0x1    32     0x10DC0001 (1.0), 0x20DC0001 (1.1) or
-                           0x30DC0001 (1.2), captured in Capture-DR
+IDCODE       0x1    32     0x10DC0001 (1.0), 0x20DC0001 (1.1),
+                           0x30DC0001 (1.2) or 0x40DC0001 (1.3),
+                           captured in Capture-DR
 MBIST_CTRL   0x8    1      Bit 0 RUN
 MBIST_STATUS 0x9    28     Captured status, shifted-in bits ignored
 SCAN_CFG     0xA    2      Bit 0 TEST_MODE, bit 1 REFUSED (capture only)
@@ -475,4 +545,7 @@ QUANT3 write while a START is in    The strip keeps the QUANT3 value that its ST
 flight to ``clk``                   copied; the write acts from the next START.
 ``rst_n`` release and the data word Decided by which comes first, as given under
 of a START                          Resets.
+Weight word with layer number 3 and As given under Words with layer number 3.
+another word, a transfer, a ring
+reset or CLEAR (release 1.3)
 =================================== ===============================================

@@ -1,6 +1,62 @@
 HDC engine release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 refuses a weight word with layer number 3. WADDR bits 9:8 number the
+layers 0 to 2, and in releases 1.0 to 1.2 a word with the value 3 was answered
+as taken, loaded nothing and set nothing, so a host that wrote a wrong layer
+number was not told. Such a word now sets STATUS.WEIGHT_REF at the ``ring_clk``
+edge of its fourth WDATA write. No weight memory changes, WADDR bits 7:0 still
+advance, and the word still crosses to ``clk`` for one transfer, in which
+nothing is written. The revision moves to 4, so ID reads 0x48444304 and IDCODE
+0x40DC0001. No port, clock, macro, other register, throughput figure, pin or
+scan chain changes.
+
+The release is the first metal-only ECO, made on the routed database of release
+1.2. The RTL change is a patch in ``eco/eco3``, applied after those of releases
+1.1 and 1.2 to a copy of the sources. The ECO script rewires four spare cells
+of one group beside the register ring (a NOR2, a NAND2, an inverter and an
+OAI22) ahead of the D pin of the WEIGHT_REF flop, ties the one input that the
+fix leaves unused to its non-controlling level, and moves revision bits 0 and 1
+to their TIELO and bit 2 to its TIEHI. It adds, removes, moves and resizes no
+cell, fill included, and does not refill the rows. A changed net keeps its
+released wiring. Only the piece to a pin that it loses is cut back, and each
+new pin is routed to the kept wiring on M1 to M4, so M5 to M9 and their vias
+stay those of release 1.2. The specification gives the gates, the changed nets
+and the procedure.
+
+Release 1.3 is signed off by its own configuration,
+``signoff/hdc_engine_eco3.toml``, with the same locked limits. Its [frozen]
+table keeps the ports, pins, outline, placement, base layers and clock tree of
+the release 1.2 layout and the layers M5 to M9 with their vias, and its goals
+hold the setup slack of each mode and the hold slack to within 5 ps of release
+1.2's. The review of the release added DR-33 to DR-39, and release 1.2's
+configuration now carries per-mode slack goals against release 1.1 as well.
+
+The masks that change are those of M1, M2, M3, M4, V1, V2 and V3, by a
+layer-by-layer comparison of the two GDS files (``make RELEASE=1.3
+check-masks``, run record eco3-1). Chip test and the mask order need only these.
+
+.. image:: images/eco3.png
+   :width: 100%
+
+.. image:: images/eco3_zoom.png
+   :width: 60%
+
+The first picture marks the four spares used in red, the three tie cells that
+now drive a revision bit in orange, and the spares left in blue. The second
+shows the area of the change with the routed nets' wiring on M1 to M4.
+
+You build release 1.3's views, and read them back, with::
+
+   make eco3-src
+   make RELEASE=1.3 views
+   make RELEASE=1.3 views-check
+
+They go to ``build/views-1.3`` under the names of the table below.
+
 Release 1.2
 -----------
 

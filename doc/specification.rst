@@ -9,7 +9,8 @@ layers over the strip with dilation rates 1, 2 and 3 and adds its own input back
 to the result. Because the three rates share no factor, the stack has no
 gridding. Release 1.1 adds an optional ReLU at the output, set for each strip.
 Release 1.2 adds spare cells and a revision that a metal change can move, so
-that later fixes need new metal masks only.
+that later fixes need new metal masks only. Release 1.3 refuses a weight word
+for a layer that does not exist, and is made in metal alone on those spares.
 
 Pixels enter on the west edge and leave on the east edge, one pixel of 16 INT8
 channels per 128-bit AXI4-Stream beat. The three layers run at the same time on
@@ -233,7 +234,9 @@ into a strip slot under a handshake. A weight word is assembled from four data
 words and crosses under the same kind of handshake. Weight writes are taken
 only while the engine is idle, with no strip in flight, no BIST running and no
 transfer pending, because the layers read their weight macros in each cycle of
-a strip. Any other weight write is refused and sets a sticky status bit.
+a strip. Any other weight write is refused and sets a sticky status bit. The
+layer of a word is numbered 0 to 2, and from release 1.3 a word with layer
+number 3, which names no layer, is refused as well (see Release 1.3).
 
 Throughput
 ----------
@@ -432,7 +435,7 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and an IDCODE
-whose version field gives the release (see Release 1.1 and Release 1.2). It
+whose version field gives the release (see Release 1.1 to Release 1.3). It
 starts BIST, reads its status and sets the scan configuration, and it is live in
 all four modes. Its instructions and data registers are
 given in the HDC engine interface (TAP).
@@ -914,24 +917,234 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 A fix after release 1.2 that the spares can carry changes metal and vias only.
-You make it on the final database of release 1.2 in these steps:
+No cell is added, removed, moved or resized, fill cells included, so every base
+layer stays that of release 1.2. You make it on the final database of release
+1.2 in these steps:
 
 #. Choose the spares from the groups nearest the fix. The plan report
    (``build/eco2/layout/reports/eco2.plan.rpt``) lists each group with its
-   centre and the reason it was placed.
+   centre and the reason it was placed. The tie and revision wiring of release
+   1.2 stays in place and can shut in a spare's pins, so check on the release
+   1.2 layout that the router can reach every pin of a spare before you take
+   it (DR-38).
 #. Clear dont_touch on each spare that you use. The database holds it, and a
    layout file does not carry it, so set it again on every other ``spare_*``
    instance if you start from a DEF.
 #. Disconnect the spare's inputs from the group's tie nets and connect the
-   fix's nets. The group's tie cells keep any input that you leave unused
-   tied.
-#. Route only the changed nets with every released wire held, as the release
-   1.2 ECO does: write every other signal net as fixed special wiring into a
-   scratch layout, route there, and splice the new wiring back.
-#. Refill the rows and write the GDS.
+   fix's nets. Tie each input that the fix leaves unused to the level that does
+   not control the cell, as the table below gives.
+#. Route the changed nets by branches, as described below, with every other
+   released wire held.
+#. Write the database, netlist and GDS. Do not refill the rows, because a
+   refill changes the fill, which the base layers include (DR-39).
+
+============ ========================= ======
+Cell         Unused input              Tie
+============ ========================= ======
+NAND2x1      Either input              TIEHI
+NOR2x1       Either input              TIELO
+AOI22x1      One input of a pair       TIEHI
+AOI22x1      Both inputs of a pair     TIELO
+OAI22x1      One input of a pair       TIELO
+OAI22x1      Both inputs of a pair     TIEHI
+============ ========================= ======
+
+Every AOI22 and OAI22 input is tied high in release 1.2, so an input that the
+fix leaves unused can have to move to the other tie net of its group. An OAI22
+used as a NAND2 with its second inputs left on TIEHI, for example, gives 0 in
+every cycle (DR-34).
+
+A changed net keeps the wiring that it has in release 1.2. Where it loses a pin,
+only the piece of wire that runs from the rest of the net to that pin is cut
+back. Where it gains a pin, only the new pin is routed, from the pin to the
+kept wiring of its own net. A new net is routed whole. All new wiring stays on
+M1 to M4. Every other released wire is held as in the release 1.2 ECO, written
+as fixed special wiring into a scratch layout, and the new wiring is spliced
+back from there. The changed nets stay regular nets with their kept wiring in
+that layout, and the router loads wiring that meets the rules as it is. Keep the
+wiring within 1 um of a pin that the net gains when you cut back, because the
+new pin joins the net there; cutting a revision bit's branch back to its M5
+trunk makes the router come down from M5. After the route, check that every
+kept shape is still covered and that new wiring lies on M1 to M4 only. The
+router may take out what is left of a cut-back piece next to a changed pin. M5 to M9 and their vias then keep every shape of release 1.2,
+and the frozen check of the ECO's sign-off holds them as frozen layers. Do not
+route a changed net whole, as the release 1.2 ECO did. A revision bit net and
+some of the register ring's nets run partly above M4, and a new route would
+take out those wires and change the upper masks (DR-33).
 
 To give a metal-only revision its own number, flip the revision bits that
 change. To flip bit *N*, move the net ``revision_bit_N`` from the connected tie
 cell of ``u_revision_N`` to the other one beside it, which changes M1 and M2
 within a few microns. ID[*N*] and IDCODE[28 + *N*] change together. Give the new
 revision's ID and IDCODE values in the documents.
+
+The frozen check counts only cells that have a signal pin on a net, so a tie
+cell that gains its only signal pin counts as added and one that loses it as
+removed, although neither moves. Each bit flipped therefore counts as one cell
+added and one removed, and the goals of the ECO's sign-off configuration must
+allow exactly that many. The tie cells cannot be named in the [frozen] except
+list, because the check fails an except name that matches no change that its
+keep items see, and placement and the base layers see none for them.
+
+Release 1.3
+-----------
+
+WADDR bits 9:8 give the layer of a weight word as 0 to 2, for layers 1 to 3. In
+releases 1.0 to 1.2 a word with layer number 3 is answered as taken when the
+engine is idle. That number names no weight memory, so no memory changes and no
+status bit is set, and a host that writes a wrong layer number loads nothing
+without being told. Release 1.3 refuses such a word. It is the first metal-only
+ECO on release 1.2, and its new wiring is confined to M1 to M4. No port, clock,
+macro, cell or other register changes, and neither do the throughput, the
+outline, the pins, the scan chains, the clock tree or the power grid.
+
+================= =============== ===============
+Value             Release 1.2     Release 1.3
+================= =============== ===============
+ID                0x48444303      0x48444304
+IDCODE            0x30DC0001      0x40DC0001
+Revision          3 (0011)        4 (0100)
+================= =============== ===============
+
+Refusal of layer number 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.WEIGHT_REF is set at the ``ring_clk`` edge that takes the fourth WDATA
+write of a word with layer number 3. No weight memory changes, and WADDR bits
+7:0 still advance, as for any word. The refusal is decided in ``ring_clk`` from
+the register that holds WADDR and from the fourth-write strobe, because their
+cones have nanoseconds of slack at 4 ns. The ``clk`` side is left as it is, so
+the word still crosses to ``clk`` as in release 1.2. PENDING rises for one
+transfer, and ``clk`` writes nothing, since the word's layer matches none of the
+three weight memories. The transfer handshake and the enables of its holding
+registers are therefore not touched.
+
+Such a word that comes while a transfer is in flight is refused as before, and
+WEIGHT_REF is set once either way. ``ring_rst_n`` still wins over the new set
+term (DR-37). CLEAR and a WDATA write are separate frames, so they never meet at
+one edge. What PENDING and WEIGHT_REF show in each case is given in the HDC
+engine interface (Weight loading).
+
+The RTL change is ``eco/eco3/rtl.patch``. It adds the refusal to the set term of
+``weight_refused`` in ``cfg_ring`` and gives the revision wrappers their new
+values. Make applies it after the patches of releases 1.1 and 1.2 to a copy of
+the sources in ``build/eco3/src`` (``make eco3-src``), and that copy is
+synthesized as the reference netlist for the equivalence check.
+
+The revision moves from 3 to 4. Bits 0 and 1 move from the TIEHI of their
+wrapper to the TIELO beside it, bit 2 moves from its TIELO to its TIEHI, and
+bit 3 stays on its TIELO. The test access description gives the tie cell of
+each bit.
+
+The fix in gates
+~~~~~~~~~~~~~~~~
+
+The next state of ``weight_refused`` becomes that of release 1.2 ORed with a
+new set term::
+
+   next = old_next | (strobe & WADDR[9] & WADDR[8] & ~ring_reset)
+
+``old_next`` is the net that drives the D pin of the flop
+``u_cfg_ring.weight_refused`` in release 1.2, ``strobe`` is the fourth-write
+strobe (``weight_word`` in the RTL), and ``ring_reset`` is the active-high
+``ring_clk`` reset. The old cone already holds the synchronous ring reset, so a
+term ORed after it must hold the reset as well. The net into D is cut at the
+flop. Its old driver feeds the new gates and the last new gate drives D, so the
+released cone stays whole.
+
+Four spares of group g064, a grid group beside the register ring's own group
+g080, carry the new term. The planner chose it as the nearest group whose pins
+each keep two free M2 landings past the wiring of release 1.2:
+
+====== ======== ================================= ===============================
+Spare  Cell     Inputs                            Output
+====== ======== ================================= ===============================
+nor2   NOR2x1   QN of ``waddr_reg[9]`` and        WADDR[9] AND WADDR[8]
+                ``waddr_reg[8]``
+nand2  NAND2x1  nor2, ``strobe``                  Low at the fourth write of a
+                                                  word with layer number 3
+inv1   INVx1    ``old_next``                      Inverted old next state
+oai22  OAI22x1  A1 nand2, A2 ``ring_reset``,      D of ``weight_refused``
+                B1 inv1, B2 TIELO
+====== ======== ================================= ===============================
+
+The scan flops of the kit have a QN output only, so the NOR2 of the two inverted
+WADDR bits gives their AND. The OAI22 gives NOT((NOT *set* OR ``ring_reset``)
+AND NOT ``old_next``), where *set* is the strobe ANDed with the two WADDR bits,
+and that is the next state above. B2 is the only input of the four spares that
+the fix leaves unused. It moves from the group's TIEHI to its TIELO, the level
+that does not control the OAI22's second pair.
+
+Every input of the fix comes from a net that the released netlist already
+holds. The group is chosen where the router can reach every pin of the four
+cells past release 1.2's own tie and revision wiring (DR-38). The four spares
+have dont_touch cleared before they are rewired, and every other spare keeps
+it.
+
+These nets change, and each is routed by branches as the metal-only ECO
+procedure gives:
+
+* ``old_next`` loses the D pin of the flop and gains the input of inv1.
+* The QN nets of ``waddr_reg[9]`` and ``waddr_reg[8]``, the strobe and the ring
+  reset each gain one input.
+* The group's TIEHI net loses the inputs of nand2 and oai22. Its TIELO net
+  loses those of nor2 and inv1 and gains B2 of oai22.
+* Four nets are new, from nor2 to nand2, from nand2 and inv1 to oai22, and from
+  oai22 to the D pin.
+* ``revision_bit_0``, ``revision_bit_1`` and ``revision_bit_2`` each move from
+  one tie cell of their wrapper to the other.
+
+Nothing is added, removed, moved or resized, fill included, and the rows are
+not refilled.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has its own sign-off configuration,
+``signoff/hdc_engine_eco3.toml``, with the same locked limits. Its reference
+netlist is the patched RTL as synthesis gives it. Its [frozen] table starts from
+the final layout of release 1.2 and keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, and the layers M5 to M9 with their vias.
+Its goals allow exactly three cells added and three removed, because the frozen
+check counts the tie cells of bits 0, 1 and 2 as added or removed (see
+"Metal-only ECO"), and the configuration has no except list. No other cell may
+be added, removed, resized or moved, and the nets rerouted may be at most the
+planner's count of 14: the 13 nets that gain a pin and the group's TIEHI net,
+which only loses pins.
+
+The slack goals stand for each mode at SS, on the command's figure for that
+mode, each 5 ps below the release before. A goal on the worst slack over all
+modes would let scan capture lose about 300 ps unseen, so release 1.2's
+configuration gets goals of the same kind against release 1.1 (DR-36). The
+measured figures are those of signoff-6 for release 1.1 and eco2-1 for release
+1.2, with setup at SS and hold at FF.
+
+===================== =========== =========== ============ ============
+Figure, ps            Release 1.1 Release 1.2 Goal,        Goal,
+                                              release 1.2  release 1.3
+===================== =========== =========== ============ ============
+Setup, func and bist  +20.75      +19.41      +15.7        +14.4
+Setup, scan shift     +519.70     +520.14     +514.7       +515.1
+Setup, scan capture   +318.25     +317.57     +313.2       +312.6
+Hold, worst mode      +7.61       +7.62       +2.6         +2.6
+===================== =========== =========== ============ ============
+
+The project's own checks run on release 1.3 as they do on release 1.2:
+
+* The spare check takes the used spares and the expected tie of each of their
+  unused inputs from the plan, and counts the spares left by type. Its bad
+  copies include one that leaves such an input on the wrong tie.
+* The chain file traced from the ECO's database must be byte for byte that of
+  release 1.2.
+* The scan shift and capture simulations, the reset X check, the hold cell area,
+  the SLVT share, IR at both workloads and the throughput are checked as
+  before.
+* The netlist BIST simulation reads IDCODE 0x40DC0001 through the TAP.
+
+The testbench checks a word with layer number 3 alone, back to back with a word
+for a real layer in both orders, while a transfer is in flight, in the
+``ring_clk`` cycle in which the ring reset is asserted, and after CLEAR. In each
+case the word must leave every weight memory as it was, which the output of the
+next strip shows. Equivalence of the ECO netlist to the patched RTL is proved.
+The run record of the ECO lists the metal and via layers whose shapes differ
+from release 1.2, from a layer-by-layer comparison of the two GDS files.

@@ -8,12 +8,13 @@ the TAP works in the functional, BIST and scan modes alike.
 The behaviour at the ports is specified in the HDC engine interface (TAP and
 Memory BIST), and the scan chains are described in the HDC engine scan chains.
 
-This description covers releases 1.0, 1.1 and 1.2. At the TAP they differ only
-in the IDCODE value. Release 1.1 adds a few flops to the scan chains, so it
-comes with its own scan-chain definition. Release 1.2 adds no flop to a chain,
-and its scan-chain definition is that of release 1.1. Its spare flops are never
-clocked and stand off the chains. Neither later release moves a memory macro,
-so the FAIL bit table holds for all three.
+This description covers releases 1.0 to 1.3. At the TAP they differ only in
+the IDCODE value. Release 1.1 adds a few flops to the scan chains, so it comes
+with its own scan-chain definition. Release 1.2 adds no flop to a chain, and its
+scan-chain definition is that of release 1.1. Its spare flops are never clocked
+and stand off the chains. Release 1.3 changes metal only and adds no cell, so
+its scan-chain definition is that of release 1.2 as well. No later release
+moves a memory macro, so the FAIL bit table holds for all four.
 
 Instructions
 ------------
@@ -42,23 +43,39 @@ that behaves as BYPASS.
 Data registers
 --------------
 
-IDCODE reads 0x10DC0001 in release 1.0, 0x20DC0001 in release 1.1 and
-0x30DC0001 in release 1.2. Its manufacturer field holds 0, which is no JEDEC
-code, so you identify the engine by its part number and its position in the TAP
-chain, and the release by the version field.
+IDCODE reads 0x10DC0001 in release 1.0, 0x20DC0001 in release 1.1, 0x30DC0001
+in release 1.2 and 0x40DC0001 in release 1.3. Its manufacturer field holds 0,
+which is no JEDEC code, so you identify the engine by its part number and its
+position in the TAP chain, and the release by the version field.
 
-======= ===================== =========== =========== ===========
-Bits    Field                 Release 1.0 Release 1.1 Release 1.2
-======= ===================== =========== =========== ===========
-31:28   Version               0x1         0x2         0x3
-27:12   Part number           0x0DC0      0x0DC0      0x0DC0
-11:1    Manufacturer identity 0x000       0x000       0x000
-0       Fixed                 1           1           1
-======= ===================== =========== =========== ===========
+======= ===================== =========== =========== =========== ===========
+Bits    Field                 Release 1.0 Release 1.1 Release 1.2 Release 1.3
+======= ===================== =========== =========== =========== ===========
+31:28   Version               0x1         0x2         0x3         0x4
+27:12   Part number           0x0DC0      0x0DC0      0x0DC0      0x0DC0
+11:1    Manufacturer identity 0x000       0x000       0x000       0x000
+0       Fixed                 1           1           1           1
+======= ===================== =========== =========== =========== ===========
 
-The version field is the revision that ID bits 3:0 also give. In release 1.2 it
-comes from tie cells that a metal-only revision can move, and the documents of
-such a revision give its IDCODE.
+The version field is the revision that ID bits 3:0 also give. From release 1.2
+each revision bit comes from its own wrapper, ``u_revision_0`` to
+``u_revision_3``, which holds a TIEHI (``u_high``) and a TIELO (``u_low``) side
+by side. One of the two drives the bit and the other is left unconnected, so a
+metal-only revision moves a bit by moving its net from one tie cell to the
+other. Release 1.3 is such a revision and moves bits 0, 1 and 2.
+
+====== ========== =================== ===================
+ID bit IDCODE bit Release 1.2         Release 1.3
+====== ========== =================== ===================
+0      28         ``u_high`` (1)      ``u_low`` (0)
+1      29         ``u_high`` (1)      ``u_low`` (0)
+2      30         ``u_low`` (0)       ``u_high`` (1)
+3      31         ``u_low`` (0)       ``u_low`` (0)
+====== ========== =================== ===================
+
+The eight tie cells stand beside the ID read registers of the register ring, at
+about (159 to 161, 101 to 102) um in die coordinates, as the HDC engine
+floorplan (Spare groups) gives. Release 1.3 moves none of them.
 
 MBIST_CTRL:
 
