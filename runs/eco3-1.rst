@@ -155,12 +155,31 @@ Utilization                     63.40%             63.40%
 =============================== ================== ==================
 
 The new gates sit in the ring_clk domain, whose paths have nanoseconds of
-slack at 4 ns, so no slack moved, and the ten worst paths of each mode are
-those of release 1.2 (below). At the functional workload power was 65.0 mW and
+slack at 4 ns, so no slack moved. At the functional workload power was 65.0 mW and
 IR 0.70% (``--only power,ir -D workload=workload``). All 27 own checks of
 release 1.3 passed on this layout (``make RELEASE=1.3``), the netlist BIST
 reading IDCODE 0x40DC0001 through the TAP among them, and ``make RELEASE=1.3
 eq`` proved the ECO netlist equal to the patched RTL.
+
+``make RELEASE=1.3 worst-paths`` (``checks/worst_paths.tcl`` on the sign-off's
+parasitics) gave reports equal line for line to release 1.2's, apart from their
+title: the ten worst setup paths in func and in bist at SS, and the five worst
+hold paths of each mode at FF. The setup paths are the residual stage's output
+registers::
+
+   rank  slack  start -> end (release 1.2 and 1.3)
+      1  19.4  pix_read[0] -> m_axis_tdata[93]
+      2  20.4  pix_read[1] -> spare_data[69]
+      3  20.6  pix_read[0] -> m_axis_tdata[92]
+      4  21.1  pix_read[1] -> spare_data[67]
+      5  21.3  pix_read[1] -> spare_data[71]
+      6  21.4  pix_read[1] -> spare_data[64]
+      7  21.9  pix_read[0] -> m_axis_tdata[91]
+      8  22.0  pix_read[1] -> spare_data[70]
+      9  22.2  pix_read[1] -> m_axis_tdata[69]
+     10  22.4  pix_read[1] -> spare_data[110]
+
+The hold paths are scan links, at +7.6 ps in every mode.
 
 Spares
 ------
