@@ -34,6 +34,12 @@ the release 1.2 layout and the layers M5 to M9 with their vias, and its goals
 hold the setup slack of each mode and the hold slack to within 5 ps of release
 1.2's. The review of the release added DR-33 to DR-39, and release 1.2's
 configuration now carries per-mode slack goals against release 1.1 as well.
+The whole run signoff-8 (``make signoff`` on a fresh checkout of commit
+bc40f98) gave SIGNOFF PASS for releases 1.0 to 1.3 with every own check
+passing, and the release bars on release 1.3's configuration passed with
+nothing open. The sign-off counted three cells added and three removed (the
+revision tie cells that gained and lost a pin), none resized or moved, and 14
+nets rerouted. Setup and hold slack are release 1.2's in every mode.
 
 The masks that change are those of M1, M2, M3, M4, V1, V2 and V3, by a
 layer-by-layer comparison of the two GDS files (``make RELEASE=1.3

@@ -149,7 +149,7 @@ Setup at SS, scan capture       +317.57 ps         +317.57 ps
 Hold at FF, every mode          +7.62 ps           +7.62 ps
 Cells added, removed            \-                 3 and 3 (tie cells)
 Cells resized, moved            \-                 0 and 0
-Nets rerouted                   277 (route list)   14
+Nets rerouted                   277                14
 Power at the BIST workload, IR  161.8 mW, 1.36%    161.8 mW, 1.36%
 Utilization                     63.40%             63.40%
 =============================== ================== ==================

@@ -30,6 +30,7 @@ signoff-6 PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0       
 eco2-1    PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0         16,031 um2
 signoff-7 PASS (14)     +19.4 ps (14) 0 ps (14)    +7.6 ps   none       0         16,031 um2
 eco3-1    PASS (15)     +19.4 ps (15) 0 ps (15)    +7.6 ps   none       0         16,031 um2
+signoff-8 PASS (16)     +19.4 ps (16) 0 ps (16)    +7.6 ps   none       0         16,031 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -95,6 +96,10 @@ The row gives release 1.2.
 own sign-off run (``signoff/hdc_engine_eco3.toml``) with ``--record``, every
 mode at SS, TT and FF. No cell changed, so the cell area is release 1.2's.
 
+(16) ``make signoff`` on a fresh checkout of commit bc40f98: releases 1.0 to
+1.3 with the final DEFs of signoff-7 and eco3-1, all SIGNOFF PASS. The row
+gives release 1.3.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -104,7 +109,8 @@ functional power window (see signoff-4). That run renewed the cycles a pixel
 write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
 by eco1-1, and signoff-6 was held to them. Those of release 1.2
 (``hdc_engine_eco2``) were written by eco2-1, and signoff-7 was held to all
-three. Those of release 1.3 (``hdc_engine_eco3``) were written by eco3-1.
+three. Those of release 1.3 (``hdc_engine_eco3``) were written by eco3-1, and
+signoff-8 was held to all four.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
