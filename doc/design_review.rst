@@ -310,8 +310,9 @@ the run record of release 1.3.
      - Filler and decap sites count as free, and dont_touch is set after the
        ties are connected. A later metal ECO clears it on a spare before it
        rewires the spare (specification, Metal-only ECO).
-     - the ECO run itself (eco2-1). The first metal-only ECO on this database
-       has not been run.
+     - the ECO run itself (eco2-1), and the metal-only ECO of release 1.3,
+       whose rewire stage cleared dont_touch on the four spares it used and on
+       no other (eco3-1)
    * - DR-32
      - The frozen check counts every cell with a clock pin as a clock-tree
        sink, whatever drives the pin, so the 222 spare flops and 111 spare
