@@ -1,7 +1,7 @@
 # Synthesis recipe
 
 GATESYN := gatesyn
-SYNTH_SDC := constraints/$(TOP)_flow.sdc
+SYNTH_SDC ?= constraints/$(TOP)_flow.sdc
 SYNTH_STAMP := $(SYNTH_DIR)/$(TOP).synth.sha256
 SYNTH_SETTINGS := $(shell $(GATESYN) --version) $(FLOW_HOME)
 

@@ -75,7 +75,7 @@ if {[llength $ties]} { set_dont_touch $ties }
 puts "synth: [llength $ties] tie cells kept"
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # Synthesize
 file delete -force $out_dir/stages
