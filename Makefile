@@ -21,6 +21,7 @@ RELEASE ?= 1.0
 ECO_BUILD := $(BUILD)/eco1
 ECO2_BUILD := $(BUILD)/eco2
 ECO3_BUILD := $(BUILD)/eco3
+GRADE_BUILD := $(BUILD)/grade
 
 ifeq ($(RELEASE),1.0)
 DESIGN_JSON := design.json
@@ -56,8 +57,29 @@ EQ_LAYOUT_DIR ?= $(LAYOUT_DIR)
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing: make $(notdir $(RELEASE_BUILD))-src writes the ECO's sources before a make with RELEASE=$(RELEASE))
 endif
+else ifeq ($(RELEASE),2.0)
+# Release 2.0 is the 1.6 GHz grade, built anew from synthesis on release 1.3's sources with the grade's own patches,
+# constraints and flow settings, in folders of its own.
+RELEASE_BUILD := $(GRADE_BUILD)
+DESIGN_JSON := $(RELEASE_BUILD)/design.json
+SOURCE_DIR := $(RELEASE_BUILD)/src/
+RELEASE_SUFFIX := -$(RELEASE)
+SIGNOFF_NAME := $(TOP)_1600
+SYNTH_DIR := $(RELEASE_BUILD)/synth
+FLOW_SDC_DIR := constraints/$(TOP)_1600
+FLOW_SDC := $(FLOW_SDC_DIR)/$(TOP)_flow.sdc
+SYNTH_SDC := $(FLOW_SDC)
+FLOW_BLOCK_DIR := flow/$(TOP)_1600
+FLOW_BLOCK_SHARED := $(addprefix flow/$(TOP)/,setup.tcl timing.tcl floorplan.tcl clock.tcl eco.tcl)
+FLOW_BUILD := $(RELEASE_BUILD)/layout
+FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+LAYOUT_DIR = $(FLOW_BUILD)
+FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make grade-src writes the grade's sources before a make with RELEASE=$(RELEASE))
+endif
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
 endif
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -66,7 +88,7 @@ comma := ,
 
 # Sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(if $(FLOW_SDC_DIR),$(FLOW_SDC_DIR)/*.sdc)))
 
 # Synthesis outputs
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
@@ -92,6 +114,7 @@ include $(sort $(wildcard tools/*.mk))
 -include eco/eco.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include grade/grade.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include checks/spares.mk

@@ -20,7 +20,7 @@ proc fail {message} {
 }
 
 # Check the inputs
-set sdc constraints/$flow(top)_$mode.sdc
+set sdc [flow_env FLOW_SDC_DIR constraints]/$flow(top)_$mode.sdc
 set corner_names {SS slow FF fast}
 if {![dict exists $corner_names $corner]} {
     fail "no libraries for corner $corner, only for [dict keys $corner_names]"

@@ -5,8 +5,9 @@ FLOW_BLOCK_DIR ?= flow/$(FLOW_BLOCK)
 FLOW_BUILD ?= build/$(FLOW_BLOCK)
 FLOW_NETLIST ?= build/synth/$(FLOW_BLOCK).synth.v
 FLOW_SDC ?= constraints/$(FLOW_BLOCK)_flow.sdc
+FLOW_SDC_DIR ?= constraints
 FLOW_THREADS ?= 4
-export FLOW_BLOCK_DIR FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
+export FLOW_BLOCK_DIR FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SDC_DIR FLOW_THREADS
 
 # Stage scripts
 1_floorplan_script := flow/lib/floorplan.tcl
@@ -25,7 +26,12 @@ export FLOW_BLOCK_DIR FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 11_final_script := flow/lib/final.tcl
 
 # Inputs of each stage beside its script
-FLOW_COMMON := flow/lib/flow.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/timing.tcl $(wildcard constraints/*.sdc) $(FLOW_TOOL_HOOKS)
+# A speed grade's mode constraints stand in a folder of their own and source the shared ones from constraints/.
+FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(FLOW_SDC_DIR)/*.sdc))
+# A block folder that sources another's settings names those files in FLOW_BLOCK_SHARED.
+FLOW_BLOCK_SHARED ?=
+FLOW_COMMON := flow/lib/flow.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_TOOL_HOOKS) \
+    $(FLOW_BLOCK_SHARED)
 1_floorplan_inputs := $(FLOW_NETLIST) $(FLOW_BLOCK_DIR)/floorplan.tcl
 7_clock_inputs := $(FLOW_BLOCK_DIR)/clock.tcl
 10_eco_inputs := $(FLOW_BLOCK_DIR)/eco.tcl

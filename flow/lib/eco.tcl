@@ -10,7 +10,7 @@ set from [flow_env FLOW_ECO_FROM 9_detail_route]
 # A test mode repairs hold alone, since its clocks are slow and its setup is far from binding.
 set mode [flow_env FLOW_ECO_MODE ""]
 if {$mode ne ""} {
-    set flow(sdc) constraints/$flow(top)_$mode.sdc
+    set flow(sdc) [flow_env FLOW_SDC_DIR constraints]/$flow(top)_$mode.sdc
 }
 set ::clock_tree_built 1
 flow_open $from $flow(corners)

@@ -4,7 +4,7 @@ source flow/lib/flow.tcl
 flow_setup
 set stage [flow_env FLOW_REPORT_STAGE 6_repair]
 set mode [flow_env FLOW_REPORT_MODE func]
-set flow(sdc) constraints/$flow(top)_$mode.sdc
+set flow(sdc) [flow_env FLOW_SDC_DIR constraints]/$flow(top)_$mode.sdc
 
 # Time the stage at the slow corner
 flow_open $stage

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 flow_log "opening [flow_db $stage] in $mode"
 read_db [flow_db $stage]
 flow_read_libraries $flow(corners)
-read_sdc constraints/$flow(top)_$mode.sdc
+read_sdc [flow_env FLOW_SDC_DIR constraints]/$flow(top)_$mode.sdc
 source $flow(rc_script)
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,3 @@
+# HDC engine 1.6 GHz grade, floorplan
+
+source flow/hdc_engine/floorplan.tcl
