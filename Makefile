@@ -115,9 +115,12 @@ include $(sort $(wildcard tools/*.mk))
 -include eco/eco2.mk
 -include eco/eco3.mk
 -include grade/grade.mk
+-include grade/bench.mk
+-include grade/spares.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include checks/spares.mk
+-include checks/pins.mk
 -include views/views.mk
 -include views/row.mk
 -include doc/docs.mk
@@ -259,9 +262,9 @@ bump-sources: $(BUMP_DEF)
 	tclsh signoff/bump_sources.tcl $(BUMP_DEF) $(BUMP_SOURCES)
 
 # Sign-off
-# make signoff builds every release from the sources, then signs off release 1.0 and after it the two ECOs, each step
-# also after a failure. make signoff-1.0, signoff-1.1 or signoff-1.2 takes one release alone. The whole sign-off run
-# judges IR at the BIST workload, which is the higher, and a second run measures the functional one.
+# make signoff builds every release from the sources, then signs off release 1.0, after it the three ECOs and last the
+# 1.6 GHz grade, each step also after a failure. make signoff-1.0 to signoff-2.0 takes one release alone. The whole
+# sign-off run judges IR at the BIST workload, which is the higher, and a second run measures the functional one.
 SIGNOFF_THREADS ?= 2
 SIGNOFF_DIR ?= build/signoff
 OWN_CHECKS := bump-sources-check bump-sources-check-bad $(FLOORPLAN_CHECKS) check-chains \
@@ -275,6 +278,10 @@ endif
 ifeq ($(RELEASE),1.3)
 OWN_CHECKS += check-spares check-spares-bad check-chains-as-1.2 check-chains-as-1.2-bad check-masks check-masks-bad
 endif
+# The grade adds the spare check on its own groups and holds its pins to release 1.3's.
+ifeq ($(RELEASE),2.0)
+OWN_CHECKS += check-spares check-spares-bad check-pins check-pins-bad
+endif
 # The whole run also reads back the hand-off views, which CI does not build.
 SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 # The own checks judge the final layout and its netlist, where their defaults take an earlier stage. The ECO's are
@@ -282,14 +289,15 @@ SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.1 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.2 || failed=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.3 || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2 or 1.3"; exit 1; fi; \
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-2.0 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2, 1.3 or 2.0"; exit 1; fi; \
 	echo "signoff: every release passed or is listed in signoff/pending"
 
 # Sign off the release in hand
@@ -319,6 +327,11 @@ signoff-1.2:
 signoff-1.3:
 	$(MAKE) --no-print-directory eco3-gds eco3-src
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff-1.3
+
+# The grade is built from synthesis in a make of release 2.0.
+signoff-2.0:
+	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory RELEASE=2.0 signoff-2.0
 endif
 
 # The committed bump sources must follow the final layout.

@@ -37,7 +37,7 @@ if {$bare > 0} {
 
 # Time the functional mode without derates
 # The chip's own timing derates the block's paths, so the figures here are nominal.
-views_read_sdc constraints/$views(top)_func.sdc
+views_read_sdc [views_env FLOW_SDC_DIR constraints]/$views(top)_func.sdc
 unset_timing_derate
 set clocks {clk ring_clk tck}
 set interfaces {

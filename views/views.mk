@@ -77,7 +77,7 @@ views_check_run = python3 checks/views_check.py prepare --views $(1) --work $(2)
         for mode in $(VIEWS_CHECK_MODES); do \
             echo "views-check: block in $$mode at $$corner"; \
             VIEWS_CHECK_ROLE=block VIEWS_CHECK_CORNER=$$corner VIEWS_CHECK_DB=$(VIEWS_DB) \
-                VIEWS_CHECK_SDC=constraints/$(TOP)_$$mode.sdc VIEWS_CHECK_SPEF=$(1)/$(TOP).spef \
+                VIEWS_CHECK_SDC=$(FLOW_SDC_DIR)/$(TOP)_$$mode.sdc VIEWS_CHECK_SPEF=$(1)/$(TOP).spef \
                 VIEWS_CHECK_TABLE=$(2)/block_$${mode}_$$corner.tsv \
                 $(call pnr_run,checks/views_timing.tcl,$(2)/block_$${mode}_$$corner.log,$(VIEWS_THREADS)) > /dev/null || \
                 { echo "views-check: FAIL the block session stopped, see $(2)/block_$${mode}_$$corner.log"; exit 1; }; \
