@@ -20,7 +20,12 @@ same way. DR-33 to DR-39 come from the review of release 1.3, the refusal of a
 weight word with layer number 3 made as a metal-only ECO. Its reviewer also had
 the released RTL and the metal-only ECO procedure to work cases through, found
 the function correct against the RTL, and found faults in the layout and the
-sign-off set-up only.
+sign-off set-up only. DR-40 to DR-45 come from the review of release 2.0, the
+1.6 GHz speed grade built anew from synthesis. Its reviewer read the
+requirements, the whole plan with the grade's section, the grade's locked limits
+and the locked testbench, and worked the budgets through at 625 ps on the run
+records of release 1.x. Two serious faults and four minor ones were found. The
+plan was fixed for each, and DR-43 was answered without a change to the lock.
 
 The last column names the testbench run (workload, strips, backpressure,
 bist_fault, bist_busy, weights, ring, resets, tap, and for release 1.1
@@ -28,7 +33,9 @@ relu and relu_resets) or the check that covers
 the case. Checks on the placed or routed netlist that are marked for the first
 full layout pass are run there. eco1-1 is the run record of the release 1.1
 ECO, eco2-1 and signoff-7 are the run records of release 1.2, and eco3-1 is
-the run record of release 1.3.
+the run record of release 1.3. For release 2.0, grade-1 is the record of the
+grade's first trial and grade-2 and later those of its closure, signoff-9 is
+the whole sign-off run of the release and ci-5 its CI record.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +410,78 @@ the run record of release 1.3.
      - minor
      - The procedure has no refill step.
      - the frozen check of the base layers in the release 1.3 sign-off run
+   * - DR-40
+     - The locked testbench bounds the first input beat after a reset by
+       counts of ``clk`` edges, 13 to 21 after ``rst_n`` and 24 to 32 after
+       ``ring_rst_n``. Most of that time is ``ring_clk`` time, because the
+       START word lands 12 to 16 ns after the release. At 625 ps the
+       ``ring_rst_n`` case takes 33 or 34 edges, so the resets run fails on the
+       RTL, on the netlists and in the mutants, and the grade could never pass.
+     - serious
+     - The grade's own testbench patch restates both bounds in terms of the
+       two periods, ``ring_clk`` edges up to the START word and ``clk`` edges
+       after it, as the specification derives them (Release 2.0). At 709 ps
+       they accept exactly the counts of release 1.x, and ``+bound_shift=2``
+       still makes both fail at either period.
+     - resets, at 625 ps and at 709 ps, and its bound-shift case at both
+       periods (``make RELEASE=2.0 grade-bounds``)
+   * - DR-41
+     - A gate of 5% of the period before the clock trees would let placed
+       slack of -31 ps through at 625 ps. Release 1.0 lost 8.8 ps from
+       placement (+39.9 ps) to sign-off (+31.1 ps), and its accumulate paths
+       lose about 18 ps of clock derate that CRPR does not give back and that
+       ideal clocks do not show, so a trial at that gate would sign off near
+       -40 ps.
+     - serious
+     - Clock trees and routing start only once placed slack at SS, with OCV
+       and uncertainty, is at least +10 ps. A routed miss goes back to the list
+       of remedies (specification, Closing the grade).
+     - the trial and closure records, grade-1 and the later grade records,
+       with the placed, clock-tree and routed slack side by side
+   * - DR-42
+     - The plan gave a deficit of 65 ps, where the period shrinks by 84 ps,
+       and so missed three classes that also fail at 625 ps: the scheduler's
+       slot release (+46.4 ps at 709 ps), the multiplier's first stage
+       (+58.0 ps) and its final add (+77.3 ps). Moving a carry-save level
+       between the two multiplier stages cannot meet both. The plan also gave
+       the stream-in port 285 ps, where about 226 ps remain for cells and wire
+       after the capture register's skew against the mean and its setup.
+     - minor
+     - The specification derives the deficit of 84 ps and the stream-in
+       budget, lists every known class with its shortfall, and counts the SLVT
+       share from the first trial, because the multiplier's cells alone are
+       about a quarter of the placed cells.
+     - the worst-path tables by class of the trial in grade-1
+   * - DR-43
+     - The locked testbench's pending list holds one row, ``*``, which matches
+       every configuration. A regression of release 1.0 to 1.3 could then be
+       listed as pending, and ``make signoff`` would end without a failure.
+     - minor
+     - The row stays, because the lock holds the testbench while the list
+       stays open for the grade. The project keeps its one list in
+       ``signoff/pending``, since the command refuses a second list beside it,
+       and no row there may name a configuration of release 1.x. ``make
+       signoff`` must give SIGNOFF PASS for releases 1.0 to 1.3 with their
+       final DEFs byte for byte those of signoff-8.
+     - the whole sign-off run of release 2.0, signoff-9
+   * - DR-44
+     - The BIST power window, 18,545 to 20,370 ns, is typed in for the first
+       BIST run at 709 ps. At 625 ps that run is shorter and starts at another
+       time, so the window would take in idle cycles and understate the BIST
+       power on which IR is judged.
+     - minor
+     - The grade's testbench patch prints the windows as figures, and the
+       grade's power files name them.
+     - the power and IR runs of signoff-9, whose record gives the windows'
+       figures
+   * - DR-45
+     - CI took 19.1 minutes (ci-4) with the layout checks on 12 job slots of
+       the machine's 15 cores. A second set of layout checks for the grade,
+       after its own synthesis and flow, would oversubscribe the machine and
+       could take CI past its aim of 30 minutes. The testbench is also at its
+       limit of twelve runs.
+     - minor
+     - The job slots are split between the two sets of layout checks, and the
+       time is measured and recorded. The grade's testbench patch adds checks
+       inside the existing runs only.
+     - the CI record of release 2.0, ci-5

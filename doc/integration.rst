@@ -10,6 +10,43 @@ run signoff-3 and name that run. ``make engine-row`` and ``make clock-latency``
 measure them again on the final layout, the latter on the parasitics of the last
 whole sign-off run.
 
+Speed grades
+------------
+
+The engine comes in two grades. Releases 1.0 to 1.3 run ``clk`` at 709 ps
+(1.41 GHz), and release 2.0 runs it at 625 ps (1.6 GHz) at SS. The grade has
+the function, ports, registers and outline of release 1.3 and is pin-compatible
+with it, so either grade fits any slot of the row. A row clocked at 625 ps must
+hold the 1.6 GHz grade in every slot, and either grade can stand in a row
+clocked at 709 ps.
+
+============================ ============================ ============================
+View or figure               Release 1.3                  Release 2.0
+============================ ============================ ============================
+LEF                          the block's abstract         the same pins and outline
+Port timing models (Liberty) timed at 709 ps              timed at 625 ps
+Netlist, SPEF and SDC        release 1.3's layout         the grade's own layout
+Scan-chain definition        that of release 1.2          its own, from its layout
+ID                           0x48444304                   0x48444311
+IDCODE                       0x40DC0001                   0x10DC1001
+Power, BIST workload         161.8 mW (eco3-1)            about 184 mW (estimate)
+Power, functional workload   65.0 mW (eco3-1)             about 74 mW (estimate)
+============================ ============================ ============================
+
+The grade's LEF holds every pin with the layer, shape and position that it has
+in release 1.3's LEF. ``make RELEASE=2.0 check-pins`` compares the two, and
+``make RELEASE=2.0 check-pins-bad`` sees the check fail on a copy with one pin
+moved. The M7 bands, the M8 and M9 straps, the bump pattern and the pitch of
+the row are those of release 1.x, so the rest of this page holds for both grades
+except for the figures measured on a layout.
+
+Those figures (clock latency, port timing, margins between neighbours and IR)
+are release 1.x's. The grade's come from its own layout and the parasitics of
+its whole sign-off run, signoff-9, through ``make RELEASE=2.0 engine-row`` and
+``make RELEASE=2.0 clock-latency``. The power of the grade is scaled with the
+clock from release 1.3's sign-off figures, and signoff-9 gives the measured
+power and drop.
+
 Engine row
 ----------
 
@@ -94,10 +131,11 @@ not by ID straps. A unicast frame with HOPS = 0 is carried out by the first
 engine on the ring and one with HOPS = n by the engine n places further on. A
 broadcast write reaches all of them.
 
-The ID register (address 0x00) reads the same in all eight engines. It is
-0x48444301 in release 1.0, 0x48444302 in release 1.1, 0x48444303 in release 1.2
-and 0x48444304 in release 1.3, and bits 3:0 give the revision. Your driver can
-read it to learn which behaviour to expect.
+The ID register (address 0x00) reads the same in all eight engines of one
+grade. It is 0x48444301 in release 1.0, 0x48444302 in release 1.1, 0x48444303 in
+release 1.2, 0x48444304 in release 1.3 and 0x48444311 in release 2.0. Bits 7:4
+give the grade (0 for 1.41 GHz, 1 for 1.6 GHz) and bits 3:0 the revision. Your
+driver can read it to learn which behaviour to expect.
 
 A weight word whose WADDR bits 9:8 are 3 names no layer, and no release writes
 it into a memory. From release 1.3 the engine refuses it and sets
@@ -188,17 +226,21 @@ the instruction path through the eight engines is 32 bits long.
 Instruction  Code   Data register
 ============ ====== ===========================================
 IDCODE       0x1    32 bits, 0x10DC0001 (1.0), 0x20DC0001 (1.1),
-                    0x30DC0001 (1.2), 0x40DC0001 (1.3)
+                    0x30DC0001 (1.2), 0x40DC0001 (1.3),
+                    0x10DC1001 (2.0)
 MBIST_CTRL   0x8    1 bit, RUN
 MBIST_STATUS 0x9    28 bits, DONE, RUNNING, REFUSED and FAIL
 SCAN_CFG     0xA    2 bits, TEST_MODE and REFUSED
 BYPASS       0xF    1 bit
 ============ ====== ===========================================
 
-All engines return the same IDCODE, so you tell them apart by their position
-in the chain. The version field (bits 31:28) gives the revision, which a
-metal-only revision after release 1.2 can move. Release 1.3 is the first such
-revision, with revision 4. ``tdo`` changes on the falling edge of ``tck``.
+All engines of one grade return the same IDCODE, so you tell them apart by
+their position in the chain. The part number (bits 27:12) gives the grade,
+0x0DC0 for 1.41 GHz and 0x0DC1 for 1.6 GHz, and chip test needs it to pick the
+scan-chain definition of each engine. The version field (bits 31:28) gives the
+revision, which a metal-only revision after release 1.2 can move. Release 1.3 is
+the first such revision, with revision 4. Release 2.0 restarts at revision 1.
+``tdo`` changes on the falling edge of ``tck``.
 
 Streams, clocks and resets
 --------------------------
@@ -275,6 +317,24 @@ supply on each rail at the row's current. Each engine draws only through its own
 24 bumps, but the package and the chip grid above the row carry the current of
 all eight.
 
+The 1.6 GHz grade draws more. Scaled with the clock by 709/625 from release
+1.3's 161.8 mW (eco3-1), and with the block's drop scaled with its current, it
+leaves less for the chip. These figures are estimates, and they leave out the
+leakage of the SLVT cells that the grade adds. Its sign-off run signoff-9 gives
+the measured power and drop.
+
+================================================ ===================
+Quantity, release 2.0 (estimate)                 Value
+================================================ ===================
+Block power, BIST workload                       about 184 mW
+Block drop at that power, worst rail             about 10.8 mV (1.55%)
+Block power at 1.25 times                        about 229 mW
+Block drop at 1.25 times                         about 13.5 mV (1.94%)
+Left for chip grid, bumps and package, per rail  about 7.5 mV (1.06%)
+Current of one engine at 1.25 times              about 328 mA
+Current of the row of eight at 1.25 times        about 2.62 A
+================================================ ===================
+
 Scan
 ----
 
@@ -282,12 +342,16 @@ Each engine has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
 ``scan_en`` shared by all chains. Set SCAN_CFG.TEST_MODE through the TAP before
 you shift. In shift you must drive ``clk`` and ``ring_clk`` from one tester
 source, and in capture pulse one of the two at a time. The order and length of
-each chain are given in the scan-chain definition file of the hand-off.
+each chain are given in the scan-chain definition file of the hand-off. The two
+grades have different chains, so each engine needs the file of its own grade,
+which its IDCODE part number names.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views in the build folder from the final database.
+``make RELEASE=2.0 views`` builds those of the 1.6 GHz grade in
+``build/views-2.0``, once ``make grade-src`` has written the grade's sources.
 
 =========================== ===================================================
 View                        Contents

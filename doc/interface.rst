@@ -7,13 +7,16 @@ on ``tck`` and the scan ports. This page gives everything that can be observed a
 these ports, so that you can write a testbench or a driver from it alone. Timing
 budgets and pin sides are in the specification.
 
-It covers releases 1.0 to 1.3. Release 1.1 adds an optional ReLU at the
-output, set for each strip by QUANT3 bit 24 (OUT_RELU), and changes the ID and
-IDCODE values. Release 1.2 has the function of release 1.1 and changes only the
-ID and IDCODE values again. Release 1.3 refuses a weight word with layer number
-3 and changes the ID and IDCODE values. Every other port, register, value and
-timing is the same in all four releases, and a value or behaviour that belongs
-to some releases alone is marked with them.
+It covers releases 1.0 to 1.3 and release 2.0. Release 1.1 adds an optional
+ReLU at the output, set for each strip by QUANT3 bit 24 (OUT_RELU), and changes
+the ID and IDCODE values. Release 1.2 has the function of release 1.1 and
+changes only the ID and IDCODE values again. Release 1.3 refuses a weight word
+with layer number 3 and changes the ID and IDCODE values. Release 2.0 is the
+1.6 GHz grade. It has the function of release 1.3 with ``clk`` at 625 ps and its
+own ID and IDCODE values, so a time on this page that follows from the ``clk``
+period is given at 709 ps unless the grade's figure stands beside it. Every
+other port, register, value and timing is the same in all five releases, and a
+value or behaviour that belongs to some releases alone is marked with them.
 
 Ports
 -----
@@ -25,7 +28,7 @@ from one tester source, and ``tck`` stays asynchronous.
 ========================= ===== ======== ==========================================
 Port                      Dir   Clock    Use
 ========================= ===== ======== ==========================================
-``clk``                   in             Datapath clock, 709 ps
+``clk``                   in             Datapath clock, 709 ps (625 ps in 2.0)
 ``rst_n``                 in    (async)  Datapath reset
 ``s_axis_tdata[127:0]``   in    clk      Input pixel, channel *c* in bits 8c+7..8c
 ``s_axis_tvalid``         in    clk      Input beat valid
@@ -120,7 +123,7 @@ that loads the write holding register, so the input takes at most one beat in
 three ``clk`` cycles. With ``s_axis_tvalid`` held high, the first two beats are
 taken in consecutive cycles, the third after one cycle with ``s_axis_tready``
 low, and from then on ``s_axis_tready`` is high in one cycle of three
-(470 Mbeat/s at 1.41 GHz). No more than two beats are ever taken in consecutive
+(470 Mbeat/s at 1.41 GHz and 533 Mbeat/s at 1.6 GHz). No more than two beats are ever taken in consecutive
 cycles. A layer-1 read of the slot being written delays the next beat by one or
 two cycles. The layers take 72 cycles a pixel, so the input ring soon fills,
 and from then on the input follows the rate at which rows are released.
@@ -149,7 +152,7 @@ Each layer spends 144 cycles on a block of P adjacent output pixels, so a row
 of W columns takes 144 x ceil(W/P) cycles in each layer. All three layers and the
 stream ports work at once, so a full strip of W = 128 at P = 2 gives one output
 pixel every 72 ``clk`` cycles once the pipeline is full, which is 19.6 Mpixel/s
-at 1.41 GHz. The first output pixel of a strip comes about five rows of layer
+at 1.41 GHz and 22.2 Mpixel/s at 1.6 GHz. The first output pixel of a strip comes about five rows of layer
 time after its first input row, because each layer waits for the rows below it.
 
 Register ring
@@ -197,15 +200,16 @@ Registers
 
 All registers are in the ``ring_clk`` domain. Values reach the datapath only
 through a start command or a weight word. ID bits 3:0 hold the revision, the
-same number as IDCODE bits 31:28 (see TAP).
+same number as IDCODE bits 31:28 (see Identification).
 
 ======= =========== ====== ================ ==========================================
 Address Name        Access Reset            Contents
 ======= =========== ====== ================ ==========================================
-0x00    ID          RO     0x48444301 (1.0) Block identification and release,
-                           0x48444302 (1.1) revision in bits 3:0
+0x00    ID          RO     0x48444301 (1.0) Block identification, grade and
+                           0x48444302 (1.1) revision, see Identification
                            0x48444303 (1.2)
                            0x48444304 (1.3)
+                           0x48444311 (2.0)
 0x01    CONTROL     WO     0                Commands, see below
 0x02    STATUS      RO     0                State and sticky errors, see below
 0x03    WIDTH       RW     128              Bits 7:0, strip width W, 1 to 128
@@ -386,8 +390,8 @@ loads 0b0001.
 Instruction  Code   Length Data register
 ============ ====== ====== ===============================================
 IDCODE       0x1    32     0x10DC0001 (1.0), 0x20DC0001 (1.1),
-                           0x30DC0001 (1.2) or 0x40DC0001 (1.3),
-                           captured in Capture-DR
+                           0x30DC0001 (1.2), 0x40DC0001 (1.3) or
+                           0x10DC1001 (2.0), captured in Capture-DR
 MBIST_CTRL   0x8    1      Bit 0 RUN
 MBIST_STATUS 0x9    28     Captured status, shifted-in bits ignored
 SCAN_CFG     0xA    2      Bit 0 TEST_MODE, bit 1 REFUSED (capture only)
@@ -428,7 +432,7 @@ periods after that edge a capture can still read DONE as 1 while FAIL already
 reads 0, which looks like a run that passed. If the synchronizer's first flop
 resolves late, this lasts one ``tck`` period longer. A capture more than three
 ``clk`` cycles and three ``tck`` periods after ``rst_n`` falls (62.1 ns at the
-given clocks) reads the cleared status. In simulation the last capture that
+given clocks, 61.9 ns with ``clk`` at 625 ps) reads the cleared status. In simulation the last capture that
 reads DONE as 1 comes 42.0 ns after the fall, against the bound of three
 ``clk`` cycles and two ``tck`` periods (42.1 ns) there. The testbench checks
 the bound in every release (run ``tap``). After a BIST run that set every FAIL
@@ -440,6 +444,49 @@ busy (a strip started or in flight, or BIST running) is refused. TEST_MODE then
 keeps its value and REFUSED is captured as 1 until the next SCAN_CFG update that
 is taken. The TAP sees the busy state through a synchronizer, up to three ``tck``
 cycles late, so the host must not start a strip while it changes SCAN_CFG.
+
+Identification
+--------------
+
+The ID register and IDCODE give the same revision, which a metal-only ECO can
+move in both at once. ID also gives the grade, and IDCODE gives it through its
+part number, because chip test must tell the two grades' netlists and scan
+chains apart.
+
+======= ======================= ============= ===================== ===========
+Release Grade                   ID            IDCODE                Revision
+======= ======================= ============= ===================== ===========
+1.0     1.41 GHz                0x48444301    0x10DC0001            1
+1.1     1.41 GHz                0x48444302    0x20DC0001            2
+1.2     1.41 GHz                0x48444303    0x30DC0001            3
+1.3     1.41 GHz                0x48444304    0x40DC0001            4
+2.0     1.6 GHz                 0x48444311    0x10DC1001            1
+======= ======================= ============= ===================== ===========
+
+ID fields:
+
+===== ========= ======================== ====================================
+Bits  Field     Releases 1.0 to 1.3      Release 2.0
+===== ========= ======================== ====================================
+31:8  Block     0x484443 (HDC in ASCII)  0x484443
+7:4   Grade     0 (1.41 GHz)             1 (1.6 GHz)
+3:0   Revision  1 to 4                   1
+===== ========= ======================== ====================================
+
+IDCODE fields:
+
+===== ===================== ======================== ========================
+Bits  Field                 Releases 1.0 to 1.3      Release 2.0
+===== ===================== ======================== ========================
+31:28 Version (revision)    1 to 4                   1
+27:12 Part number           0x0DC0                   0x0DC1
+11:1  Manufacturer identity 0x000                    0x000
+0     Fixed                 1                        1
+===== ===================== ======================== ========================
+
+The revision restarts at 1 in release 2.0, because the grade is a new set of
+base layers, so release 1.0 and release 2.0 both have version 1. Tell them apart
+by ID bits 7:4 or by the IDCODE part number.
 
 Memory BIST
 -----------
@@ -518,6 +565,16 @@ one with the late synchronizer included (run ``resets``). It releases each reset
 alone at eight phases of ``clk`` against ``ring_clk`` and fails on a first beat
 outside 13 to 21 edges after ``rst_n`` or 24 to 32 edges after ``ring_rst_n``.
 It measures 14 to 19 and 25 to 30 edges.
+
+Most of the interval is ``ring_clk`` time, so these counts hold at 709 ps only.
+At a ``clk`` period T and a ``ring_clk`` period R, with the data word taken at
+``ring_clk`` edge n after the rise (2 after ``rst_n``, 4 after ``ring_rst_n``),
+the first beat is taken at ``clk`` edge N with
+floor((n - 1)R/T) + 8 <= N <= ceil(nR/T) + 9. That gives the bounds above at
+709 ps and 14 to 22 after ``rst_n`` and 27 to 35 after ``ring_rst_n`` at 625 ps
+(release 2.0), where the testbench measures 15 to 21 and 28 to 33 edges. The
+HDC engine specification (Release 2.0, First input beat after a reset) derives
+the formula.
 
 At power-up the three resets must be asserted together, overlapping for at least
 the longest minimum length.

@@ -11,6 +11,8 @@ gridding. Release 1.1 adds an optional ReLU at the output, set for each strip.
 Release 1.2 adds spare cells and a revision that a metal change can move, so
 that later fixes need new metal masks only. Release 1.3 refuses a weight word
 for a layer that does not exist, and is made in metal alone on those spares.
+Release 2.0 is a speed grade of release 1.3 at 625 ps (1.6 GHz), built anew
+from synthesis in the same outline and with the same pins.
 
 Pixels enter on the west edge and leave on the east edge, one pixel of 16 INT8
 channels per 128-bit AXI4-Stream beat. The three layers run at the same time on
@@ -21,7 +23,7 @@ starts memory BIST, reads its result and sets the scan configuration.
 
 The engine is built as one flat level, ``hdc_engine``, in ASAP7 with 25 SRAM
 macros. It is closed at 709 ps (1.41 GHz) at the slow corner (SS, 0.63 V,
-100 C) and held at the fast corner (FF, 0.77 V, 0 C). What you can observe at
+100 C), release 2.0 at 625 ps, and held at the fast corner (FF, 0.77 V, 0 C). What you can observe at
 the ports, the register map and the TAP instructions are given in the HDC engine
 interface. The signals between the units are given in HDC engine units.
 
@@ -245,14 +247,14 @@ Each layer spends 144 cycles on a block of P pixels, so a strip W columns wide
 costs 144 x ceil(W/P) / W cycles a pixel in each layer. The three layers and the
 ports work in parallel, so this is the engine's rate once the pipeline is full.
 
-=== ==================== =================
-P   Cycles a pixel       Mpixel/s at
-    (W = 128)            1.41 GHz
-=== ==================== =================
-1   144                  9.8
-2   72                   19.6
-3   48.375               29.1
-=== ==================== =================
+=== ==================== ================= =================
+P   Cycles a pixel       Mpixel/s at       Mpixel/s at
+    (W = 128)            1.41 GHz          1.6 GHz (2.0)
+=== ==================== ================= =================
+1   144                  9.8               11.1
+2   72                   19.6              22.2
+3   48.375               29.1              33.1
+=== ==================== ================= =================
 
 At P = 3 a row of 128 columns takes ceil(128/3) = 43 blocks, which is where the
 figure of 48.375 comes from.
@@ -435,7 +437,7 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and an IDCODE
-whose version field gives the release (see Release 1.1 to Release 1.3). It
+whose version field gives the revision (see Release 1.1 to Release 2.0). It
 starts BIST, reads its status and sets the scan configuration, and it is live in
 all four modes. Its instructions and data registers are
 given in the HDC engine interface (TAP).
@@ -1148,3 +1150,364 @@ case the word must leave every weight memory as it was, which the output of the
 next strip shows. Equivalence of the ECO netlist to the patched RTL is proved.
 The run record of the ECO lists the metal and via layers whose shapes differ
 from release 1.2, from a layer-by-layer comparison of the two GDS files.
+
+Release 2.0
+-----------
+
+Release 1.3 meets 709 ps at SS with +19.4 ps of setup slack, so its layout
+reaches about 690 ps at best. The NPU's faster part runs its engine row at
+1.6 GHz. Release 2.0 is a second speed grade of the engine for that part, with
+the function of release 1.3 at 625 ps at SS (0.63 V, 100 C), in the same outline
+and with the same pins, so that the chip can take either grade in any slot of
+the row. It is a new set of base layers, built from synthesis. Releases 1.0 to
+1.3 stay as they are.
+
+================================ ====================== ==========================
+Value                            Release 1.3            Release 2.0
+================================ ====================== ==========================
+``clk`` in func and bist, at SS  709 ps (1.41 GHz)      625 ps (1.6 GHz)
+``clk`` in the scan modes        10 ns                  10 ns
+``ring_clk`` and ``tck``         4 ns and 20 ns         4 ns and 20 ns
+Bound on each crossing           709 ps                 625 ps
+Memory BIST, 2,560 cycles        1,815 ns               1,600 ns
+Throughput at P = 2              19.6 Mpixel/s          22.2 Mpixel/s
+ID                               0x48444304             0x48444311
+IDCODE                           0x40DC0001             0x10DC1001
+Port timing models (Liberty)     timed at 709 ps        timed at 625 ps
+Scan-chain definition            that of release 1.2    its own, from its layout
+Power, BIST workload             161.8 mW (eco3-1)      about 184 mW (estimate)
+Power, functional workload       65.0 mW (eco3-1)       about 74 mW (estimate)
+================================ ====================== ==========================
+
+The function is that of release 1.3, with the output ReLU and the refusal of a
+word with layer number 3. Every port, register and mode is unchanged, and so is
+every latency and rate counted in ``clk`` cycles, so 72 cycles a pixel at P = 2
+gives 22.2 Mpixel/s. A count that spans both clocks, such as the ``clk`` edges
+from a reset to the first input beat, changes with the period. BIST runs at
+speed at 625 ps. The scan modes keep 10 ns on
+``clk``, and the register ring and the TAP keep their clocks.
+
+ID bits 7:4 give the grade, 0 for the 1.41 GHz part and 1 for this one, and bits
+3:0 give the revision. The revision restarts at 1 with the new base layers. It
+comes from the four ``revision_bit`` wrappers of release 1.2, with bit 0 on its
+TIEHI and bits 1 to 3 on their TIELO, so a metal-only ECO can move it as given
+under Metal-only ECO. The IDCODE part number moves from 0x0DC0 to 0x0DC1,
+because the two grades have different netlists and scan chains and chip test
+must tell them apart. Its version field carries the revision, and the
+manufacturer field and bit 0 are unchanged. The fields of both registers are
+given in the HDC engine interface (Identification).
+
+The power figures are estimates, scaled with the clock from release 1.3's
+sign-off figures by 709/625. They scale the leakage with the clock as well,
+which overstates them slightly, and they leave out the leakage of the SLVT
+cells that closure adds. At 1.6 GHz the macros' Liberty charges 4.30 mW a
+macro at full access, about 108 mW for all 25, which is still above the
+specification's 2 mW. Static drop scales with current, so the 1.36% of release
+1.3 becomes about 1.55% at the BIST workload, against the limit of 2.4% at the
+measured power. The grade's sign-off run signoff-9 gives the measured power and
+drop at both workloads, with the windows that the testbench prints (DR-44).
+
+The outline (die 295.326 x 196.830 um, held by the same die area goal), the
+pins, the macro rows and the band, the M7 reserve, the signal layers M1 to M7,
+the M8 and M9 grid with its bumps and the clock and reset structure are those of
+release 1.x. A macro moves only if the reports show a gather that cannot reach
+its crossbar in time. Utilization stays at the target of 63% on that outline,
+with at most 64.5% placed, as the floorplan check holds it. The spare groups of
+release 1.2 are part of the grade's own flow, with the same cells, the same
+reach of 20 um and a group in each control unit. Every pin has the layer, shape
+and position that it has in release 1.3's LEF, which ``make RELEASE=2.0
+check-pins`` compares. ``make RELEASE=2.0 check-pins-bad`` sees that check fail
+on a copy of the LEF with one pin moved.
+
+Setup at 625 ps
+~~~~~~~~~~~~~~~
+
+The grade keeps the margins of release 1.x: 21 ps of setup and 8 ps of hold
+uncertainty, 5% OCV on cells and wires with 10% on the typical-only macros,
+and setup at SS with hold at SS and FF. All of these are in ps, so the whole
+84 ps by which the period shrinks comes out of the path.
+
+========================================= =========== ===========
+Item                                      Release 1.x Release 2.0
+========================================= =========== ===========
+Clock period                              709 ps      625 ps
+Setup uncertainty                         21 ps       21 ps
+Left for the path                         688 ps      604 ps
+Path delay before 5% derate               655 ps      575 ps
+========================================= =========== ===========
+
+As at 709 ps, the derate also lengthens the launch clock path and shortens the
+capture clock path, and CRPR gives back the part of that which the two share.
+Figures that involve the macros rest on their typical-only view and are
+estimates.
+
+Ports at 625 ps
+~~~~~~~~~~~~~~~
+
+The port budgets stay absolute, 320 ps in and 285 ps out, because they are the
+output and input paths of the neighbours in the row, whose clock-to-output and
+wire delays do not shrink with the period. The block therefore loses the whole
+84 ps on its side of each stream port. The ring, TAP and scan budgets do not
+depend on ``clk`` and stay as they are.
+
+============== =================== ============== ==============
+Interface      Outside the block   Inside, 1.x    Inside, 2.0
+============== =================== ============== ==============
+Stream in      320 ps              368 ps         284 ps
+Stream out     285 ps              403 ps         319 ps
+Register ring  2.0 ns of 4 ns      1.979 ns       1.979 ns
+TAP            8 ns (40% of 20 ns) 11.979 ns      11.979 ns
+Scan           4 ns (40% of 10 ns) 5.979 ns       5.979 ns
+============== =================== ============== ==============
+
+Of the 284 ps on the stream-in side, the capture register takes its share
+before any cell. The worst input path of release 1.0 (``s_axis_tvalid`` to
+``active``, paths-1) used 279.0 ps of cells and wire in nine cells and kept
++31.1 ps of its 368 ps, so 57.9 ps went to the capture register. Its clock
+arrives 43.7 ps before the mean arrival from which the budget counts, and its
+setup with derate takes about 14 ps. Neither changes with the period, so about
+226 ps remain for cells and wire at 625 ps, 53 ps less than that path used. The
+input port must therefore reach a register in a few gates. The stream-out side
+had +107.3 ps in release 1.0, which leaves about +23 ps at 625 ps if the output
+registers keep their places (estimate).
+
+Macro gather
+~~~~~~~~~~~~
+
+A tap fetch still reaches the MAC operand in at most four cycles. The macro's
+read is 218 ps in its typical view and 240 ps with its 10% derate, so 364 ps of
+the 604 ps remain for up to 120 um of wire, the crossbar's 8:1 slot select, the
+mask and the crossbar register (448 ps at 709 ps). In release 1.0 the four
+crossbar cells and their wire took 252.6 ps with +143.9 ps of slack, which
+leaves about +60 ps at 625 ps. The weight read had +188.2 ps, so it keeps about
++104 ps. Each collar's BIST select stands ahead of its access registers, on the
+tap request path, which had +118.1 ps and keeps about +34 ps. The access
+registers then drive the macro inputs with +236.4 ps against the macro's 55 ps
+setup. These figures come from release 1.0's
+layout and the macros' typical-only view, so they are estimates until the
+grade's own layout is timed. The spare fourth stage of the fetch remains free
+for a repeater register on the longest read wires.
+
+Accumulate loop and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulate stays a one-cycle loop. Its worst path in release 1.0 runs from
+the load flag ``acc_first`` through the 32-bit add, 26 cells deep, with
+609.8 ps of cells and 4.0 ps of wire and +31.1 ps of slack. The flag's register
+sits on another branch of the clock tree than the accumulator, so the path loses
+18.3 ps to the clock (47.3 ps of derated skew, of which CRPR gives back
+29.0 ps), and the capture register's setup takes about 25 ps. The table works
+out the room left for the loop and for the stream-in port in the same way.
+
+========================================= ============== ===============
+Item, ps                                  Stream-in port Accumulate loop
+========================================= ============== ===============
+Left for the path at 625 ps               284            604
+Capture clock against the mean or launch  43.7           18.3
+Capture setup with derate                 14.2           24.8
+Left for cells and wire at 625 ps         226            561
+Used in release 1.0                       279.0          613.8
+Short at 625 ps                           53             53
+========================================= ============== ===============
+
+The loop's add is a ripple of AOI and OAI cells, one level a bit, and most of
+its cells are already SLVT, so threshold voltage buys little there. It fits
+only with about three levels fewer of the same cells, or with a faster adder.
+
+The period does not change the clock tree, so its costs stay in ps. The ``clk``
+tree of release 1.x has 259 to 309 ps of insertion delay at SS (mean 289 ps,
+signoff-3), is held to 30 ps of skew and taps the macro clock pins early. OCV
+costs 10% of the latency that a path's launch and capture do not share, and the
+port registers' offset from the mean arrival comes straight off the port
+budgets. Placement times with ideal clocks and shows neither cost. Release 1.0
+lost 8.8 ps from placement (+39.9 ps, place-4) to sign-off (+31.1 ps), and its
+accumulate paths lose the 18.3 ps above, so placed slack is no guide to routed
+slack unless it keeps a margin (DR-41).
+
+Hold does not change with the period. At FF each macro input still needs 55 ps
+plus 8 ps against about 45 ps of natural delay, and hold buffers must stay under
+7% of cell area (3.76% in release 1.3).
+
+Deficit against release 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Uncertainty, derate, setup and the clock costs are the same in ps at both
+periods, and the stream budgets are absolute. Every ``clk`` path with less than
+84 ps of slack at 709 ps therefore fails at 625 ps, by 84 ps less its slack,
+unless the grade's netlist or layout makes it faster. The table gives the worst
+path at SS of each structure in the release 1.x reports, from paths-1 (release
+1.0) and, for the output registers, eco3-1 (release 1.3). The first eight
+classes fail at 625 ps.
+
+=================================== ========================================= ===== ============ ============
+Class                               Worst path                                Depth Slack at     At 625 ps
+                                                                                    709 ps
+=================================== ========================================= ===== ============ ============
+Output clamp and output registers   ``pix_read[0]`` to ``m_axis_tdata[93]``   17    +19.4 ps     -64.6 ps
+Accumulate loop, from the load flag ``acc_first[9]`` to ``acc[27]``           26    +31.1 ps     -52.9 ps
+Stream-in port                      ``s_axis_tvalid`` to ``active``           9     +31.1 ps     -52.9 ps
+Requantizer rounding                ``carry_vector[1]`` to ``rounded[47]``    26    +41.6 ps     -42.4 ps
+Accumulate loop, from ``acc``       ``acc[0]`` to ``acc[27]``                 25    +42.6 ps     -41.4 ps
+Scheduler slot release              ``done_seq[0]`` to ``release_l1[7]``      18    +46.4 ps     -37.6 ps
+Multiplier, first stage             ``operand_byte[6]`` to ``product_sum[6]`` 12    +58.0 ps     -26.0 ps
+Multiplier, final add               ``product_carry[5]`` to ``product[14]``   19    +77.3 ps     -6.7 ps
+Stream-out port                     ``m_axis_tdata[19]`` to its port          4     +107.3 ps    +23.3 ps
+Tap request into the collars        ``tap_rd_en`` to ``access_addr[7]``       5     +118.1 ps    +34.1 ps
+Crossbar byte select                ``stage2_byte[0]`` to ``operand_byte[1]`` 9     +132.3 ps    +48.3 ps
+Macro read into the crossbar        ``rd_out[3]`` to ``crossbar_word[3]``     4     +143.9 ps    +59.9 ps
+BIST controller                     ``bist_active`` to ``payload[60]``        12    +165.6 ps    +81.6 ps
+=================================== ========================================= ===== ============ ============
+
+The worst class needs about 65 ps. Its figure comes from the clamp of the
+release 1.1 ECO, whose gate sits one AND-OR level after the released adder's
+sign.
+Synthesis of the grade folds the clamp into the saturating select as the RTL
+gives it, so this class should lie between release 1.0's residual add
+(+54.4 ps, 30 ps short) and the figure above, and the trial gives it. Both
+multiplier stages fail, by 26.0 and 6.7 ps, so moving a carry-save level from
+the first stage into the second cannot meet both. The stream-in port must lose
+53 ps to fit the 226 ps derived above.
+
+SLVT has the footprint of LVT, so it is the first remedy, and release 1.3 uses
+5.72% of cells against the limit of 35%. The multiplier's cells alone are about
+a quarter of the placed cells, so putting every one of them in SLVT would take
+most of that room. The SLVT share is therefore counted from the first trial on.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The first trial runs synthesis and placement at 625 ps at SS with the scan
+flops, clock gates, OCV and uncertainty in, and its run record, grade-1, gives
+the worst paths by class. Speed is then bought in this order, each step only for
+a class that needs it:
+
+#. Threshold voltage, with the SLVT share tracked against 35% in every trial.
+#. Sizing and buffering, within the utilization above.
+#. Useful skew from the clock tree, where the next stage has slack.
+#. Placement, with the loop's cells kept together and a macro moved towards its
+   crossbar.
+#. RTL, as a change in the grade's RTL patch with the report's paths as its
+   reason, for example a registered stream-in port, a prefix adder in the
+   accumulate loop or one more requantizer stage. A change of latency must
+   still pass the locked testbench.
+
+The trial is repeated until placed timing at SS, with OCV and uncertainty, has
+at least +10 ps. Only then are the clock trees built and the design routed, and
+a routed miss goes back to this list. Each later record (grade-2 and on) gives
+the placed, clock-tree and routed slack side by side.
+
+First input beat after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` or ``ring_rst_n`` rises, the engine takes no input beat until a
+START has crossed from the register ring into ``clk``. The time from the rise of
+the pin to the first beat has two parts. The ring part runs from the rise to the
+``ring_clk`` edge that takes the START's data word, and the clock part runs from
+that edge to the ``clk`` edge that takes the beat. The bounds count ``clk`` edges
+over both parts, so they are given here for a ``clk`` period T and a
+``ring_clk`` period R.
+
+If you send the START as early as the reset allows, its data word is taken at
+``ring_clk`` edge n after the rise. n is 2 after ``rst_n``, with the header at
+the first edge. n is 4 after ``ring_rst_n``, with the header at the third edge,
+because the ring's two-flop reset synchronizer holds the ring in reset for two
+more edges. The pin can rise anywhere within a ``ring_clk`` period, so the word
+is taken more than (n - 1)R and at most nR after the rise. An interval of length
+L holds floor(L/T) or floor(L/T) + 1 rising ``clk`` edges, depending on the
+phase of ``clk``. The ring part therefore holds at least floor((n - 1)R/T) and
+at most ceil(nR/T) ``clk`` edges.
+
+From the edge that takes the data word, the request passes the two-flop
+synchronizer into ``clk``, the transfer receiver starts the strip, and the input
+port raises ``s_axis_tready``. The beat is taken at the eighth ``clk`` edge after
+the word, or at the ninth when the synchronizer's first flop resolves late. This
+part is a count of ``clk`` edges and does not change with either period. The
+first beat is therefore taken at ``clk`` edge N after the rise of the pin, where::
+
+    floor((n - 1) R / T) + 8  <=  N  <=  ceil(n R / T) + 9
+
+The testbench evaluates both sides in whole picoseconds, as its ``clk``
+generator does, so that no rounding moves a bound. With ``+bound_shift=K`` it
+raises the lower bound and lowers the upper bound by K edges. With R = 4 ns:
+
+============== == =========== =========== =========== ===========
+Reset          n  Bounds at   Measured at Bounds at   Measured at
+                  709 ps      709 ps      625 ps      625 ps
+============== == =========== =========== =========== ===========
+``rst_n``      2  13 to 21    14 to 19    14 to 22    15 to 21
+``ring_rst_n`` 4  24 to 32    25 to 30    27 to 35    28 to 33
+============== == =========== =========== =========== ===========
+
+At 709 ps the bounds are exactly those of release 1.x. At 625 ps the ring part
+after ``ring_rst_n`` alone holds 19 to 26 ``clk`` edges, so a count of 33 is
+correct there, although it is outside the fixed bound of 32 that release 1.x
+checks. The ``resets`` run releases each pin at a falling ``clk`` edge at eight
+phases, and every count that it measures lies at least one edge inside the
+bounds. With ``+bound_shift=2`` the bounds narrow to 15 to 19 and 26 to 30 at
+709 ps, and to 16 to 20 and 29 to 33 at 625 ps. The run measures 14 and 25
+edges at 709 ps, and 15, 21 and 28 edges at 625 ps, so both cases fail at either
+period. ``make RELEASE=2.0 grade-bounds`` runs the ``resets`` run at both
+periods, as it stands and with the shift, and fails unless the first two pass
+and the last two fail on both bounds.
+
+BIST power window
+~~~~~~~~~~~~~~~~~
+
+The power of the BIST workload is taken over the first BIST run of the
+``bist_busy`` run alone, and that window moves with the period. The testbench
+prints it as the figures ``bist_busy_from_ns`` and ``bist_busy_to_ns``, which the
+grade's power file names. MBIST_CTRL.RUN takes its value at the ``tck`` edge
+that leaves Update-DR (time t). BIST starts at the third ``clk`` edge after t,
+after two synchronizer flops and the edge detect, or at the fourth with a late
+first flop, so the window opens at t + 4T. It spans the 2,560 March C-
+operations and closes at t + 2,564T. BIST stays active for the drain of twelve
+cycles to DONE after its last operation, which keeps the close inside the run in
+both synchronizer cases. The end is counted from the specification's 2,560
+operations, not observed at a port.
+
+======== ========================== ===============================
+``clk``  Window (ns)                BIST active (ns, in a separate
+                                    simulation that probes the RTL)
+======== ========================== ===============================
+709 ps   18,545.95 to 20,360.99     18,544.82 to 20,368.37
+625 ps   18,265.62 to 19,865.62     18,264.59 to 19,872.09
+======== ========================== ===============================
+
+The window covers 99.5% of the active time at both periods. Release 1.x's
+configuration keeps its typed window of 18,545 to 20,370 ns.
+
+Sources and sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built from release 1.3's sources, which are ``rtl/`` with the
+patches of releases 1.1, 1.2 and 1.3 applied to a copy in turn, and from its own
+patches in ``grade/``, applied after them (``make grade-src`` writes the copy in
+``build/grade/src``). ``grade/rtl.patch`` holds the ID and IDCODE values and
+every change for timing. The constraints are in ``constraints/hdc_engine_1600``
+and the flow settings in ``flow/hdc_engine_1600``, and ``make RELEASE=2.0
+synth``, ``place``, ``route`` or ``flow`` runs the grade's stages in
+``build/grade``. The sources, patches and databases of releases 1.0 to 1.3 stay
+as they are.
+
+The testbench is locked. The grade passes it with one patch of its own, applied
+after release 1.3's, which may change the expected ID and IDCODE, print figures
+and add checks inside the existing twelve runs, and never removes or loosens a
+check. It restates the bounds on the first input beat after each reset in terms
+of both periods, so that at 709 ps they accept exactly the counts of release 1.x
+(DR-40). It also prints the power windows as figures, because every time in the
+BIST run moves with the period (DR-44).
+
+The sign-off configuration is ``signoff/hdc_engine_1600.toml``, which includes
+the grade's locked limits, ``signoff/hdc_engine_1600.limits.toml``, and no other
+limits file. The grade must reach SIGNOFF PASS in every mode at SS, TT and FF,
+and pass every own check of release 1.x (scan chains, scan shift and capture,
+netlist BIST, reset X check, equivalence, hold area, SLVT share, IR at both
+workloads, throughput at P = 1, 2 and 3, spares) and the pin comparison with
+release 1.3. The chains are stitched from the grade's own placement, 16 of them
+within 2% with a lockup latch wherever a chain changes clock, and its chain file
+is traced from its layout. A miss stands in ``signoff/pending`` with its figure,
+and no row there may name a configuration of release 1.x (DR-43). ``make
+signoff`` rebuilds releases 1.0 to 1.3, each to the final DEF of signoff-8 byte
+for byte, signs them off and then builds and signs off the grade. CI takes the
+grade through detailed routing beside the builds of release 1.x, with the job
+slots of the two sets of layout checks split between them (DR-45).

@@ -8,13 +8,22 @@ the TAP works in the functional, BIST and scan modes alike.
 The behaviour at the ports is specified in the HDC engine interface (TAP and
 Memory BIST), and the scan chains are described in the HDC engine scan chains.
 
-This description covers releases 1.0 to 1.3. At the TAP they differ only in
-the IDCODE value. Release 1.1 adds a few flops to the scan chains, so it comes
-with its own scan-chain definition. Release 1.2 adds no flop to a chain, and its
-scan-chain definition is that of release 1.1. Its spare flops are never clocked
-and stand off the chains. Release 1.3 changes metal only and adds no cell, so
-its scan-chain definition is that of release 1.2 as well. No later release
-moves a memory macro, so the FAIL bit table holds for all four.
+This description covers releases 1.0 to 1.3 and release 2.0. At the TAP they
+differ only in the IDCODE value. Release 1.1 adds a few flops to the scan
+chains, so it comes with its own scan-chain definition. Release 1.2 adds no flop
+to a chain, and its scan-chain definition is that of release 1.1. Its spare
+flops are never clocked and stand off the chains. Release 1.3 changes metal only
+and adds no cell, so its scan-chain definition is that of release 1.2 as well.
+No release of the 1.41 GHz grade moves a memory macro, so the FAIL bit table
+holds for all four.
+
+Release 2.0 is the 1.6 GHz grade, with the TAP, instructions and registers of
+release 1.3 and IDCODE 0x10DC1001. It is built anew from synthesis, so its
+netlist and scan chains differ from those of release 1.x, and its part number
+(0x0DC1) tells it apart. It comes with its own scan-chain definition, traced
+from its own layout, with 16 chains within 2% of each other and a lockup latch
+wherever a chain passes from one clock to the other. Memory BIST runs at speed
+with ``clk`` at 625 ps.
 
 Instructions
 ------------
@@ -44,38 +53,46 @@ Data registers
 --------------
 
 IDCODE reads 0x10DC0001 in release 1.0, 0x20DC0001 in release 1.1, 0x30DC0001
-in release 1.2 and 0x40DC0001 in release 1.3. Its manufacturer field holds 0,
-which is no JEDEC code, so you identify the engine by its part number and its
-position in the TAP chain, and the release by the version field.
+in release 1.2, 0x40DC0001 in release 1.3 and 0x10DC1001 in release 2.0. Its
+manufacturer field holds 0, which is no JEDEC code, so you identify the engine
+and its grade by the part number and the engine's position in the TAP chain,
+and the revision by the version field.
 
-======= ===================== =========== =========== =========== ===========
-Bits    Field                 Release 1.0 Release 1.1 Release 1.2 Release 1.3
-======= ===================== =========== =========== =========== ===========
-31:28   Version               0x1         0x2         0x3         0x4
-27:12   Part number           0x0DC0      0x0DC0      0x0DC0      0x0DC0
-11:1    Manufacturer identity 0x000       0x000       0x000       0x000
-0       Fixed                 1           1           1           1
-======= ===================== =========== =========== =========== ===========
+======= ===================== =========== =========== =========== =========== ===========
+Bits    Field                 Release 1.0 Release 1.1 Release 1.2 Release 1.3 Release 2.0
+======= ===================== =========== =========== =========== =========== ===========
+31:28   Version               0x1         0x2         0x3         0x4         0x1
+27:12   Part number           0x0DC0      0x0DC0      0x0DC0      0x0DC0      0x0DC1
+11:1    Manufacturer identity 0x000       0x000       0x000       0x000       0x000
+0       Fixed                 1           1           1           1           1
+======= ===================== =========== =========== =========== =========== ===========
+
+Releases 1.0 and 2.0 have the same version field, because the revision
+restarts at 1 with the grade's new base layers. Only the part number tells
+their netlists and scan chains apart, so chip test must read the part number
+and not the version alone.
 
 The version field is the revision that ID bits 3:0 also give. From release 1.2
 each revision bit comes from its own wrapper, ``u_revision_0`` to
 ``u_revision_3``, which holds a TIEHI (``u_high``) and a TIELO (``u_low``) side
 by side. One of the two drives the bit and the other is left unconnected, so a
 metal-only revision moves a bit by moving its net from one tie cell to the
-other. Release 1.3 is such a revision and moves bits 0, 1 and 2.
+other. Release 1.3 is such a revision and moves bits 0, 1 and 2. Release 2.0
+has the same wrappers and starts at revision 1.
 
-====== ========== =================== ===================
-ID bit IDCODE bit Release 1.2         Release 1.3
-====== ========== =================== ===================
-0      28         ``u_high`` (1)      ``u_low`` (0)
-1      29         ``u_high`` (1)      ``u_low`` (0)
-2      30         ``u_low`` (0)       ``u_high`` (1)
-3      31         ``u_low`` (0)       ``u_low`` (0)
-====== ========== =================== ===================
+====== ========== =================== =================== ===================
+ID bit IDCODE bit Release 1.2         Release 1.3         Release 2.0
+====== ========== =================== =================== ===================
+0      28         ``u_high`` (1)      ``u_low`` (0)       ``u_high`` (1)
+1      29         ``u_high`` (1)      ``u_low`` (0)       ``u_low`` (0)
+2      30         ``u_low`` (0)       ``u_high`` (1)      ``u_low`` (0)
+3      31         ``u_low`` (0)       ``u_low`` (0)       ``u_low`` (0)
+====== ========== =================== =================== ===================
 
-The eight tie cells stand beside the ID read registers of the register ring, at
-about (159 to 161, 101 to 102) um in die coordinates, as the HDC engine
-floorplan (Spare groups) gives. Release 1.3 moves none of them.
+In release 1.x the eight tie cells stand beside the ID read registers of the
+register ring, at about (159 to 161, 101 to 102) um in die coordinates, as the
+HDC engine floorplan (Spare groups) gives. Release 1.3 moves none of them. In
+release 2.0 they stand where the grade's own layout places them.
 
 MBIST_CTRL:
 
@@ -124,6 +141,11 @@ the HDC engine interface (Memory BIST). The routed netlist's BIST run with
 faulty macros in input ring slot 5, layer-1 ring slot 3, layer-2 ring slot 6
 and the layer-3 weights reads MBIST_STATUS as 0x08804101, which is DONE with
 exactly FAIL bits 8, 14, 23 and 27.
+
+The bit order and the instance names hold for release 2.0 as well, because its
+RTL has the same hierarchy. The positions are those of release 1.x. The grade's
+floorplan script places the macros in the same way, and if its closure moves a
+macro, the grade's final layout gives the new position.
 
 .. FAIL bit table, generated by views/mbist_macros.tcl
 
@@ -239,7 +261,23 @@ register and RUN = 1 in all eight DR bits. The status scan is then 224 bits
 (229 ``tck``), and the sequence takes 423 ``tck`` cycles, 8,460 ns. The chip's
 supply must then carry eight engines' BIST power.
 
-The BIST length and the first ``tck`` edge that reads DONE are measured in the
+In release 2.0 BIST takes the same number of ``clk`` cycles, which at 625 ps
+is 1,609 ns for 2,575 cycles. The capture rule above then gives the 84th
+``tck`` edge after the RUN update at 50 MHz, so each wait in Run-Test/Idle is
+11 ``tck`` cycles shorter and every other step keeps its count. The ``clk``
+column is at 1.6 GHz.
+
+============================================ ========= ========= =============
+Sequence, release 2.0                        TCK       Time (ns) clk cycles
+============================================ ========= ========= =============
+One engine, waiting 71 ``tck``               146       2,920     4,672
+Eight engines, one under test, waiting 43    223       4,460     7,136
+All eight started at once, waiting 43        412       8,240     13,184
+============================================ ========= ========= =============
+
+The grade's figures are derived from the capture rule, and the testbench's
+``bist_fault`` run on the grade measures its BIST length. For release 1.x the
+BIST length and the first ``tck`` edge that reads DONE are measured in the
 testbench's run. The other counts are derived from the scan lengths. The
 testbench simulates one engine, so the counts for eight in series are not
 simulated by the project.
