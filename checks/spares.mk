@@ -79,6 +79,56 @@ check-spares-bad: $(foreach fault,$(SPARES_FAULTS),$(SPARES_DIR)/bad_$(fault).de
 	@$(call spares_expect,revision,the revision ties read 6.*the plan gives 4)
 	@echo "check-spares-bad: each bad copy failed with its own message, as it must"
 
+else ifeq ($(RELEASE),2.0)
+SPARES_DIR ?= $(BUILD)/spares-check-2.0
+SPARES_FAULTS := count reach unit tie output revision
+SPARES_LAYOUT ?= $(LAYOUT_DIR)/$(FLOW_BLOCK).final.def
+SPARES_PLAN ?= $(GRADE_SPARES)
+SPARES_CHECK = python3 checks/check_spares.py --lef $(ECO2_LEFS) --plan $(SPARES_PLAN)
+
+# Bad copies of the grade's final layout, one kind of fault each
+# The grade's groups are numbered afresh with each layout, so the copies take the first four groups, which every plan
+# holds, and find the others in the plan. Removed groups would fail the count before the reach, so the reach and
+# unit copies move whole groups 300 um east, off the die, instead. The reach copy moves every grid and reach group
+# whose centre lies between x = 120 um and 180 um, which leaves most cells in the middle of that band 30 um from any
+# group, and the unit copy moves the BIST unit's own group. The revision copy swaps the two ties of bit 0.
+spares_labels = python3 -c 'import json, sys; print(" ".join(group["group"] for group in \
+    json.load(open(sys.argv[1]))["groups"] if $(1)))' $(SPARES_PLAN)
+spares_move = awk -v labels="$$($(call spares_labels,$(1)))" \
+    'BEGIN { split(labels, list, " "); for (item in list) moved[list[item]] = 1 } \
+    $$1 == "-" && $$2 ~ /^spare_g/ && $$5 == "PLACED" { split($$2, part, "_"); if (part[2] in moved) $$7 += 300000 } { print }'
+spares_edit_count = sed -E '/^ *- spare_g000_nand2 [^ ]+ \+ PLACED/d'
+spares_edit_reach = $(call spares_move,120 <= group["centre"][0] < 180 and not group["unit"])
+spares_edit_unit = $(call spares_move,group["unit"] == "bist")
+spares_edit_tie = sed -e 's/ ( spare_g000_nand2 A )//' -e 's/^\( *- spare_g001_high\) /\1 ( spare_g000_nand2 A ) /' \
+    -e 's/ ( spare_g003_inv1 A )//' \
+    -e 's/ ( spare_g000_flop0 CLK )//' -e 's/^\( *- spare_g000_high\) /\1 ( spare_g000_flop0 CLK ) /' \
+    -e 's/ ( spare_g002_xor2 A )//' -e 's/ ( spare_g002_xor2 B )//' \
+    -e 's/^\( *- spare_g002_low\) /\1 ( spare_g002_xor2 A ) ( spare_g002_xor2 B ) /'
+spares_edit_output = sed -e '/^NETS /,/^END NETS/s/^\( *- clk\) /\1 ( spare_g001_nand2 Y ) /'
+spares_edit_revision = sed -e '/^NETS /,/^END NETS/{s/( u_revision_0\.u_high H )/( revision_swap )/' \
+    -e 's/( u_revision_0\.u_low L )/( u_revision_0.u_high H )/' -e 's/( revision_swap )/( u_revision_0.u_low L )/}'
+
+check-spares-bad: $(foreach fault,$(SPARES_FAULTS),$(SPARES_DIR)/bad_$(fault).def) $(SPARES_PLAN)
+	@$(call spares_run,count)
+	@$(call spares_expect,count,spare_g000_nand2 (NAND2x1_ASAP7_75t_L) of the plan is not in the layout)
+	@$(call spares_expect,count,spare NAND2x1_ASAP7_75t_L in the layout)
+	@$(call spares_run,reach)
+	@$(call spares_expect,reach,standard cells are beyond the reach of 20 um)
+	@$(call spares_run,unit)
+	@$(call spares_expect,unit,unit bist (u_mbist): its group g[0-9]* has only)
+	@$(call spares_run,tie)
+	@$(call spares_expect,tie,spare_g000_nand2/A is on spare_g001_high)
+	@$(call spares_expect,tie,spare_g003_inv1/A is not connected)
+	@$(call spares_expect,tie,spare_g000_flop0/CLK is a clock pin tied high)
+	@$(call spares_expect,tie,spare_g002_tielo/L drives 17 inputs on spare_g002_low)
+	@$(call spares_run,output)
+	@$(call spares_expect,output,spare_g001_nand2/Y is on clk with)
+	@$(call spares_run,revision)
+	@$(call spares_expect,revision,revision bit 0 is driven by u_revision_0)
+	@$(call spares_expect,revision,the revision ties read)
+	@echo "check-spares-bad: each bad copy failed with its own message, as it must"
+
 else
 check-spares check-spares-bad:
 	@echo "$@: the spare groups are those of releases 1.2 and 1.3, so run make RELEASE=1.2 $@ or RELEASE=1.3 $@"; exit 1

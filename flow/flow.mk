@@ -75,6 +75,12 @@ $(FLOW_BUILD)/10_1_eco_shift.odb: $(FLOW_BUILD)/10_eco.odb
 $(FLOW_BUILD)/10_2_eco_capture.odb: $(FLOW_BUILD)/10_1_eco_shift.odb
 $(FLOW_BUILD)/11_final.odb: $(FLOW_BUILD)/10_2_eco_capture.odb
 
+# The grade places its spare groups after the ECO stages, and its final stage starts from them.
+ifeq ($(RELEASE),2.0)
+$(FLOW_BUILD)/11_final.odb: $(FLOW_BUILD)/10_3_spares.odb
+11_final_env := FLOW_FINAL_FROM=10_3_spares
+endif
+
 # Run a stage
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
 	@echo "flow: running $*"

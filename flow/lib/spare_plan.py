@@ -14,6 +14,9 @@ parser.add_argument("--reach", type=float, default=20.0, help="largest distance 
 parser.add_argument("--unit-radius", type=float, default=10.0, help="radius of a unit's area around a group, um")
 parser.add_argument("--unit-cells", type=int, default=10, help="unit cells that a group's area must hold")
 parser.add_argument("--units", nargs="+", required=True, help="control units as NAME=PREFIX")
+parser.add_argument("--no-revision-selects", dest="revision_selects", action="store_false",
+                    help="plan no revision select, and take the revision ties that the layout holds")
+parser.add_argument("--revision-bits", type=int, default=4, help="revision bits of the layout's own ties")
 parser.add_argument("--tcl", required=True)
 parser.add_argument("--json", required=True)
 parser.add_argument("--report", required=True)
@@ -439,26 +442,6 @@ def location(instance_prefix):
     return (x + dbu(width) / 2, y + dbu(height) / 2)
 
 
-# Ring read of ID: a data word of a read frame to address 0, out of reset
-# Register outputs are QN, so each literal is taken as the net or its complement.
-ring = "u_cfg_ring"
-ring_true = [buffered_port("ring_in_valid"), net_of("u_ring_reset.u_bypass", "Y"),
-             register_output(f"{ring}.frame_write")] + \
-    [register_output(f"{ring}.frame_address[{bit}]") for bit in range(8)]
-ring_false = [buffered_port("ring_in_header"), register_output(f"{ring}.node_live"),
-              register_output(f"{ring}.frame_open"), register_output(f"{ring}.frame_here")]
-ring_registers = [f"{ring}.ring_out_data[{bit}]$" for bit in range(4)]
-
-# TAP capture of IDCODE: state Capture-DR (0110) with instruction IDCODE (0001)
-tap = "u_tap"
-tap_true = [register_output(f"{tap}.state[3]"), register_output(f"{tap}.state[0]"),
-            register_output(f"{tap}.instruction[3]"), register_output(f"{tap}.instruction[2]"),
-            register_output(f"{tap}.instruction[1]")]
-tap_false = [register_output(f"{tap}.state[2]"), register_output(f"{tap}.state[1]"),
-             register_output(f"{tap}.instruction[0]")]
-tap_registers = [f"{tap}.dr_shift[{28 + bit}]$" for bit in range(4)]
-
-revision_value = 3
 revision_cells = []
 connections = []
 
@@ -501,35 +484,88 @@ def centre_of(points):
     return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
 
-ring_centre = centre_of([location(register) for register in ring_registers])
-tap_centre = centre_of([location(register) for register in tap_registers])
+def layout_revision():
+    """The value and the tie pairs of the revision bits that the layout already holds."""
+    pairs = {}
+    for name in components:
+        found = re.fullmatch(r"u_revision_(\d+)\.u_(high|low)", name)
+        if found:
+            pairs.setdefault(int(found.group(1)), {})[found.group(2)] = name
+    if sorted(pairs) != list(range(arguments.revision_bits)):
+        raise SystemExit(f"spare_plan: the layout holds revision ties of bits {sorted(pairs) or 'none'}, "
+                         f"not of bits 0 to {arguments.revision_bits - 1}")
+    value = 0
+    ties = []
+    for bit, pair in sorted(pairs.items()):
+        if set(pair) != {"high", "low"}:
+            raise SystemExit(f"spare_plan: revision bit {bit} has only {', '.join(pair.values())}")
+        driving = [level for level, name in pair.items()
+                   if len(nets.get(pin_net.get((name, "H" if level == "high" else "L")), [])) > 1]
+        if len(driving) != 1:
+            raise SystemExit(f"spare_plan: {len(driving)} ties of revision bit {bit} drive loads, not one")
+        level = driving[0]
+        value |= (level == "high") << bit
+        ties.append({"bit": bit, "value": int(level == "high"), "driver": pair[level],
+                     "other": pair["low" if level == "high" else "high"]})
+    return value, ties
 
-# Revision ties, beside the ring's ID read
-revision_ties = []
-for bit in range(4):
-    value = (revision_value >> bit) & 1
-    high = (f"u_revision_{bit}.u_high", "TIEHIx1_ASAP7_75t_R")
-    low = (f"u_revision_{bit}.u_low", "TIELOx1_ASAP7_75t_R")
-    placed = place_cluster([high, low], ring_centre, 8, 6.0)
-    if placed is None:
-        raise SystemExit(f"spare_plan: no room for revision bit {bit}")
-    revision_cells.extend(placed)
-    driver = high if value else low
-    connections.append((driver[0], "H" if value else "L", f"revision_bit_{bit}"))
-    revision_ties.append({"bit": bit, "value": value, "driver": driver[0], "other": (low if value else high)[0]})
 
-decode("ring", ring_true, ring_false, ring_centre)
-decode("tap", tap_true, tap_false, tap_centre)
 moved_inputs = []
-for label, registers in (("ring", ring_registers), ("tap", tap_registers)):
-    for bit, register in enumerate(registers):
-        old = net_of(register, "D")
-        instance = [name for name in components if name.startswith(register)][0]
-        select = f"revision_{label}_mux_{bit}"
-        add(select, "AO22x1_ASAP7_75t_L",
-            {"A1": f"revision_{label}_select_out", "A2": f"revision_bit_{bit}", "B1": f"revision_{label}_hold_out", "B2": old,
-             "Y": f"revision_{label}_d_{bit}"}, location(register))
-        moved_inputs.append({"register": instance, "old": old, "new": f"revision_{label}_d_{bit}"})
+if arguments.revision_selects:
+    # Ring read of ID: a data word of a read frame to address 0, out of reset
+    # Register outputs are QN, so each literal is taken as the net or its complement.
+    ring = "u_cfg_ring"
+    ring_true = [buffered_port("ring_in_valid"), net_of("u_ring_reset.u_bypass", "Y"),
+                 register_output(f"{ring}.frame_write")] + \
+        [register_output(f"{ring}.frame_address[{bit}]") for bit in range(8)]
+    ring_false = [buffered_port("ring_in_header"), register_output(f"{ring}.node_live"),
+                  register_output(f"{ring}.frame_open"), register_output(f"{ring}.frame_here")]
+    ring_registers = [f"{ring}.ring_out_data[{bit}]$" for bit in range(4)]
+
+    # TAP capture of IDCODE: state Capture-DR (0110) with instruction IDCODE (0001)
+    tap = "u_tap"
+    tap_true = [register_output(f"{tap}.state[3]"), register_output(f"{tap}.state[0]"),
+                register_output(f"{tap}.instruction[3]"), register_output(f"{tap}.instruction[2]"),
+                register_output(f"{tap}.instruction[1]")]
+    tap_false = [register_output(f"{tap}.state[2]"), register_output(f"{tap}.state[1]"),
+                 register_output(f"{tap}.instruction[0]")]
+    tap_registers = [f"{tap}.dr_shift[{28 + bit}]$" for bit in range(4)]
+
+    revision_value = 3
+    ring_centre = centre_of([location(register) for register in ring_registers])
+    tap_centre = centre_of([location(register) for register in tap_registers])
+
+    # Revision ties, beside the ring's ID read
+    revision_ties = []
+    for bit in range(4):
+        value = (revision_value >> bit) & 1
+        high = (f"u_revision_{bit}.u_high", "TIEHIx1_ASAP7_75t_R")
+        low = (f"u_revision_{bit}.u_low", "TIELOx1_ASAP7_75t_R")
+        placed = place_cluster([high, low], ring_centre, 8, 6.0)
+        if placed is None:
+            raise SystemExit(f"spare_plan: no room for revision bit {bit}")
+        revision_cells.extend(placed)
+        driver = high if value else low
+        connections.append((driver[0], "H" if value else "L", f"revision_bit_{bit}"))
+        revision_ties.append({"bit": bit, "value": value, "driver": driver[0], "other": (low if value else high)[0]})
+
+    decode("ring", ring_true, ring_false, ring_centre)
+    decode("tap", tap_true, tap_false, tap_centre)
+    for label, registers in (("ring", ring_registers), ("tap", tap_registers)):
+        for bit, register in enumerate(registers):
+            old = net_of(register, "D")
+            instance = [name for name in components if name.startswith(register)][0]
+            select = f"revision_{label}_mux_{bit}"
+            add(select, "AO22x1_ASAP7_75t_L",
+                {"A1": f"revision_{label}_select_out", "A2": f"revision_bit_{bit}", "B1": f"revision_{label}_hold_out",
+                 "B2": old, "Y": f"revision_{label}_d_{bit}"}, location(register))
+            moved_inputs.append({"register": instance, "old": old, "new": f"revision_{label}_d_{bit}"})
+else:
+    # Revision ties of the sources
+    # A layout built from sources that hold the revision ties needs no select. The plan names the ties that drive
+    # each bit, so that the spare check finds them unchanged.
+    revision_value, revision_ties = layout_revision()
+    log(f"revision: no selects, the layout's ties give {revision_value} on {len(revision_ties)} bits")
 
 # Name the groups
 # Groups are numbered from the south-west, row by row of the grid.
