@@ -70,10 +70,11 @@ FLOW_SDC_DIR := constraints/$(TOP)_1600
 FLOW_SDC := $(FLOW_SDC_DIR)/$(TOP)_flow.sdc
 SYNTH_SDC := $(FLOW_SDC)
 FLOW_BLOCK_DIR := flow/$(TOP)_1600
-FLOW_BLOCK_SHARED := $(addprefix flow/$(TOP)/,setup.tcl timing.tcl floorplan.tcl clock.tcl eco.tcl)
+FLOW_BLOCK_SHARED := $(addprefix flow/$(TOP)/,setup.tcl timing.tcl floorplan.tcl clock.tcl eco.tcl) $(FLOW_BLOCK_DIR)/pins.tcl
 FLOW_BUILD := $(RELEASE_BUILD)/layout
 FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 LAYOUT_DIR = $(FLOW_BUILD)
+EQ_LAYOUT_DIR := $(FLOW_BUILD)
 FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing: make grade-src writes the grade's sources before a make with RELEASE=$(RELEASE))
@@ -128,21 +129,24 @@ include $(sort $(wildcard tools/*.mk))
 synth: $(SYNTH_NETLIST)
 
 # Continuous integration: the model, the function checks, the flow at full size to GDS, the project's own checks,
-# and the sign-off command's early and layout checks on the flow's result, then the ECOs of releases 1.1 and 1.2
-# through detailed routing, their benches and their equivalence
-# The function checks run beside the flow, and the own, early and layout checks side by side on its result. Each
-# step prints its time, and the output of each step is printed whole when it ends. The layout checks take the most
-# jobs, because their twelve timing sessions and four slow-corner audits set the length of the whole.
-CI_JOBS ?= 8
-CI_LAYOUT_JOBS ?= 12
-CI_EARLY_JOBS ?= 4
+# and the sign-off command's early and layout checks on the flow's result, then the ECOs of releases 1.1 to 1.3
+# through detailed routing, their benches and their equivalence, and the 1.6 GHz grade from synthesis to GDS with its
+# bench, equivalence, early check and layout checks
+# The function checks run beside the two flows, and the own, early and layout checks side by side on their results.
+# Each step prints its time, and the output of each step is printed whole when it ends. The two sets of layout checks
+# set the length of the whole, with twelve timing sessions and four slow-corner audits each, so they share the 15
+# cores between them (7 and 6 jobs) and the smaller steps take two jobs each, with at most four steps at a time.
+CI_JOBS ?= 6
+CI_LAYOUT_JOBS ?= 7
+CI_EARLY_JOBS ?= 2
 CI_ECO_JOBS ?= 2
-CI_STEPS ?= 5
+CI_STEPS ?= 4
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
     test-eco-src test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq \
-    test-eco3-src test-eco3-function test-eco3 test-eco3-eq
+    test-eco3-src test-eco3-function test-eco3 test-eco3-eq test-grade-src test-grade-function test-grade-flow \
+    test-grade-early test-grade-layout test-grade-routing test-grade-eq
 
 test:
 	@start=$$(date +%s); \
@@ -153,7 +157,8 @@ test:
 
 test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing test-eco-src \
     test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src \
-    test-eco3-function test-eco3 test-eco3-eq
+    test-eco3-function test-eco3 test-eco3-eq test-grade-src test-grade-function test-grade-flow test-grade-early \
+    test-grade-layout test-grade-routing test-grade-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -182,7 +187,7 @@ test-early: test-flow
 # router violations and negative slack fail here unless signoff/pending lists them. The routing check runs in a
 # sign-off run of its own, because its tiles would otherwise wait behind the timing audits for job slots.
 CI_LAYOUT_CHECKS := lock,sdc,constrained,exceptions,placement,macros,grid,antenna,slack
-CI_ROUTING_JOBS ?= 4
+CI_ROUTING_JOBS ?= 2
 
 test-layout: test-flow
 	$(call ci_step,layout,signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) --out $(CI_OUT)/layout)
@@ -247,6 +252,38 @@ test-eco3: test-eco3-src test-eco2
 test-eco3-eq: test-eco3
 	$(call ci_step,eco3 equivalence,$(MAKE) --no-print-directory RELEASE=1.3 eq)
 
+# Release 2.0
+# The grade is synthesized and laid out to its GDS beside release 1.0's flow. Its layout checks then share the machine
+# with release 1.0's, so each set takes its own share of the job slots.
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1600.toml
+CI_GRADE_LAYOUT_JOBS ?= 6
+CI_GRADE_JOBS ?= 2
+
+test-grade-src:
+	$(call ci_step,grade sources and synthesis,$(MAKE) --no-print-directory grade-synth)
+
+test-grade-function: test-grade-src test-function
+	$(call ci_step,grade function,signoff run $(GRADE_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_GRADE_JOBS) \
+	    --out $(CI_OUT)/function-2.0 && $(MAKE) --no-print-directory RELEASE=2.0 grade-bounds)
+
+test-grade-flow: test-grade-src
+	$(call ci_step,grade flow,$(MAKE) --no-print-directory RELEASE=2.0 flow)
+
+test-grade-early: test-grade-flow
+	$(call ci_step,grade early,signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/layout/6_repair.def \
+	    -j $(CI_EARLY_JOBS) --out $(CI_OUT)/early-2.0)
+
+test-grade-layout: test-grade-flow
+	$(call ci_step,grade layout,signoff run $(GRADE_SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_GRADE_LAYOUT_JOBS) \
+	    --out $(CI_OUT)/layout-2.0)
+
+test-grade-routing: test-grade-flow
+	$(call ci_step,grade routing,signoff run $(GRADE_SIGNOFF_CONFIG) --only routing -j $(CI_ROUTING_JOBS) \
+	    --out $(CI_OUT)/routing-2.0)
+
+test-grade-eq: test-grade-flow
+	$(call ci_step,grade equivalence,$(MAKE) --no-print-directory RELEASE=2.0 eq)
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
@@ -278,9 +315,10 @@ endif
 ifeq ($(RELEASE),1.3)
 OWN_CHECKS += check-spares check-spares-bad check-chains-as-1.2 check-chains-as-1.2-bad check-masks check-masks-bad
 endif
-# The grade adds the spare check on its own groups and holds its pins to release 1.3's.
+# The grade adds the spare check on its own groups, holds its pins to release 1.3's and shows its restated reset bounds
+# passing at both periods and failing when narrowed.
 ifeq ($(RELEASE),2.0)
-OWN_CHECKS += check-spares check-spares-bad check-pins check-pins-bad
+OWN_CHECKS += check-spares check-spares-bad check-pins check-pins-bad grade-bounds
 endif
 # The whole run also reads back the hand-off views, which CI does not build.
 SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad

@@ -37,3 +37,25 @@ grade-route: grade-synth
 	$(MAKE) --no-print-directory RELEASE=2.0 route
 grade-flow: grade-synth
 	$(MAKE) --no-print-directory RELEASE=2.0 flow
+
+# Layout picture of the grade's final layout, drawn as release 1.0's
+ifeq ($(RELEASE),2.0)
+.PHONY: grade-picture
+doc/images/layout_1600.png: $(FLOW_BUILD)/layout.png
+	mkdir -p doc/images
+	cp $< $@
+
+grade-picture: doc/images/layout_1600.png
+endif
+
+# Pin table
+# Every pin of the grade keeps the layer, shape and place that it has in release 1.3's LEF. The table is committed, so
+# that the grade's floorplan needs no release 1.x build, and make grade-pin-table writes it again from release 1.3's
+# views.
+GRADE_PIN_TABLE := flow/hdc_engine_1600/pins.tcl
+
+.PHONY: grade-pin-table
+grade-pin-table:
+	@test -f build/views-1.3/$(TOP).lef || { echo "grade-pin-table: no build/views-1.3/$(TOP).lef, run make RELEASE=1.3 views"; exit 1; }
+	python3 flow/lib/pin_table.py --lef build/views-1.3/$(TOP).lef --out $(GRADE_PIN_TABLE) \
+	    --title "HDC engine 1.6 GHz grade, pins of release 1.3"
