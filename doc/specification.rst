@@ -1396,6 +1396,19 @@ at least +10 ps. Only then are the clock trees built and the design routed, and
 a routed miss goes back to this list. Each later record (grade-2 and on) gives
 the placed, clock-tree and routed slack side by side.
 
+In the trial the stream-in port missed by 93.4 ps. The next ``s_axis_tready``
+and ``active`` were formed after ``tvalid``, ten SLVT gates after the 320 ps
+input delay, and the port registers cannot take more than 30 ps of skew, so
+threshold voltage, sizing and skew could not reach it. The grade's RTL patch
+forms both outcomes from registers and lets ``tvalid`` select one, with no
+change of function or latency. With the port out of the way, repair took every
+class to at least +14.6 ps placed by threshold voltage, sizing and buffering
+alone (grade-1). Two settings of the grade's own flow followed from its full
+passes. Repair keeps the buffer on each port, because the repair after the tree
+had taken out the one on ``rst_n`` (grade-2). Every pin is fixed from a table
+generated from release 1.3's LEF, because the pin placer follows the netlist and
+had moved 278 pins (grade-3).
+
 First input beat after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

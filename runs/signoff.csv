@@ -15,6 +15,24 @@ hdc_engine,setup_slack_ns,0.031055
 hdc_engine,synth_cells,90640
 hdc_engine,timed_endpoints,170084
 hdc_engine,wire_length_um,758306
+hdc_engine_1600,bench_bist_busy_from_ns,18265.6
+hdc_engine_1600,bench_bist_busy_to_ns,19865.6
+hdc_engine_1600,bench_cycles_per_pixel,71.93
+hdc_engine_1600,bench_workload_from_ns,14197.7
+hdc_engine_1600,bench_workload_to_ns,78364.6
+hdc_engine_1600,cell_area_um2,16341.9
+hdc_engine_1600,core_area_um2,56534.9
+hdc_engine_1600,die_area_um2,58129
+hdc_engine_1600,excepted_endpoints,976
+hdc_engine_1600,exceptions,24
+hdc_engine_1600,hold_slack_ns,0.007081
+hdc_engine_1600,max_delays_ns,0.625
+hdc_engine_1600,period_ns,0.625
+hdc_engine_1600,power_mw,183.896
+hdc_engine_1600,setup_slack_ns,0.010945
+hdc_engine_1600,synth_cells,91294
+hdc_engine_1600,timed_endpoints,170176
+hdc_engine_1600,wire_length_um,773412
 hdc_engine_eco1,bench_cycles_per_pixel,71.93
 hdc_engine_eco1,bench_workload_from_ns,14197.9
 hdc_engine_eco1,bench_workload_to_ns,86988.8
