@@ -31,6 +31,10 @@ eco2-1    PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0       
 signoff-7 PASS (14)     +19.4 ps (14) 0 ps (14)    +7.6 ps   none       0         16,031 um2
 eco3-1    PASS (15)     +19.4 ps (15) 0 ps (15)    +7.6 ps   none       0         16,031 um2
 signoff-8 PASS (16)     +19.4 ps (16) 0 ps (16)    +7.6 ps   none       0         16,031 um2
+grade-1   placed (17)   -93.4 ps (1)  -14.57 ns    not run   not routed not run   15,068 um2
+grade-2   sign-off (18) +10.8 ps (5)  0 ps (5)     +7.9 ps   none       0         16,117 um2
+grade-3   GDS (19)      +9.1 ps (5)   0 ps (5)     +8.4 ps   none       0         16,493 um2
+grade-4   PASS (20)     +10.9 ps (20) 0 ps (20)    +7.1 ps   none       0         16,342 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -100,6 +104,23 @@ mode at SS, TT and FF. No cell changed, so the cell area is release 1.2's.
 1.3 with the final DEFs of signoff-7 and eco3-1, all SIGNOFF PASS. The row
 gives release 1.3.
 
+(17) Release 2.0, the 1.6 GHz grade, at 625 ps: the trial synthesis and
+placement. grade-1 also holds the placement with the stream-in patch, at
++14.6 ps.
+
+(18) The grade's first full pass, signed off before its spare groups were added
+(``signoff/hdc_engine_1600.toml``): every check but the electrical one, on
+``rst_n`` without its port buffer, and the record.
+
+(19) The grade with its port buffers kept and its spare groups. The sign-off run
+was stopped after its slack check, which the row gives, because the pin
+comparison had failed. Its cell area is the flow's own count, which reads
+151 um2 more than sign-off's on grade-4.
+
+(20) The grade with its pins fixed at release 1.3's: its own sign-off run with
+``--record``, every mode at SS, TT and FF. Its cell area is sign-off's count,
+which leaves out the fill.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -110,7 +131,8 @@ write it. The rows of the ECO's configuration (``hdc_engine_eco1``) were written
 by eco1-1, and signoff-6 was held to them. Those of release 1.2
 (``hdc_engine_eco2``) were written by eco2-1, and signoff-7 was held to all
 three. Those of release 1.3 (``hdc_engine_eco3``) were written by eco3-1, and
-signoff-8 was held to all four.
+signoff-8 was held to all four. Those of release 2.0 (``hdc_engine_1600``) were
+written by grade-4.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
