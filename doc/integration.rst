@@ -29,8 +29,8 @@ Netlist, SPEF and SDC        release 1.3's layout         the grade's own layout
 Scan-chain definition        that of release 1.2          its own, from its layout
 ID                           0x48444304                   0x48444311
 IDCODE                       0x40DC0001                   0x10DC1001
-Power, BIST workload         161.8 mW (eco3-1)            about 184 mW (estimate)
-Power, functional workload   65.0 mW (eco3-1)             about 74 mW (estimate)
+Power, BIST workload         161.8 mW (eco3-1)            183.9 mW (grade-4)
+Power, functional workload   65.0 mW (eco3-1)             73.7 mW (grade-4)
 ============================ ============================ ============================
 
 The grade's LEF holds every pin with the layer, shape and position that it has
@@ -40,12 +40,11 @@ moved. The M7 bands, the M8 and M9 straps, the bump pattern and the pitch of
 the row are those of release 1.x, so the rest of this page holds for both grades
 except for the figures measured on a layout.
 
-Those figures (clock latency, port timing, margins between neighbours and IR)
-are release 1.x's. The grade's come from its own layout and the parasitics of
-its whole sign-off run, signoff-9, through ``make RELEASE=2.0 engine-row`` and
-``make RELEASE=2.0 clock-latency``. The power of the grade is scaled with the
-clock from release 1.3's sign-off figures, and signoff-9 gives the measured
-power and drop.
+Those figures (clock latency, port timing and margins between neighbours) are
+release 1.x's. The grade's come from its own layout and the parasitics of its
+whole sign-off run through ``make RELEASE=2.0 engine-row`` and ``make
+RELEASE=2.0 clock-latency``, which have not been run on the grade yet. The
+grade's power and drop are given under IR drop (grade-4).
 
 Engine row
 ----------
@@ -317,22 +316,20 @@ supply on each rail at the row's current. Each engine draws only through its own
 24 bumps, but the package and the chip grid above the row carry the current of
 all eight.
 
-The 1.6 GHz grade draws more. Scaled with the clock by 709/625 from release
-1.3's 161.8 mW (eco3-1), and with the block's drop scaled with its current, it
-leaves less for the chip. These figures are estimates, and they leave out the
-leakage of the SLVT cells that the grade adds. Its sign-off run signoff-9 gives
-the measured power and drop.
+The 1.6 GHz grade draws more, so it leaves less for the chip. Its sign-off run
+grade-4 measured power and drop on its own layout. Like release 1.x's, the
+power rests on the macros' Liberty, so it is an estimate.
 
 ================================================ ===================
-Quantity, release 2.0 (estimate)                 Value
+Quantity, release 2.0 (grade-4)                  Value
 ================================================ ===================
-Block power, BIST workload                       about 184 mW
-Block drop at that power, worst rail             about 10.8 mV (1.55%)
-Block power at 1.25 times                        about 229 mW
-Block drop at 1.25 times                         about 13.5 mV (1.94%)
-Left for chip grid, bumps and package, per rail  about 7.5 mV (1.06%)
-Current of one engine at 1.25 times              about 328 mA
-Current of the row of eight at 1.25 times        about 2.62 A
+Block power, BIST workload                       183.9 mW
+Block drop at that power, worst rail             10.91 mV (1.56%)
+Block power at 1.25 times                        229.9 mW
+Block drop at 1.25 times                         13.64 mV (1.95%)
+Left for chip grid, bumps and package, per rail  7.36 mV (1.05%)
+Current of one engine at 1.25 times              328 mA
+Current of the row of eight at 1.25 times        2.63 A
 ================================================ ===================
 
 Scan

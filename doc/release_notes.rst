@@ -1,6 +1,82 @@
 HDC engine release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of the engine, for the NPU's part that runs
+its engine row at 1.6 GHz. It has the function of release 1.3 at 625 ps at SS,
+the output ReLU and the refusal of a layer-3 weight word included, and the same
+outline and pins, so that the chip can take either grade in any slot of the
+row. ID reads 0x48444311, whose bits 7:4 give the grade (1) and bits 3:0 the
+revision, which restarts at 1 and stays metal-programmable from the tie-cell
+wrappers of release 1.2. IDCODE reads 0x10DC1001, with the part number 0x0DC1,
+because the grades' netlists and scan chains differ. Every register, latency
+and rate in ``clk`` cycles is that of release 1.3, so 72 cycles a pixel at
+P = 2 give 22.2 Mpixel/s. BIST runs at speed at 625 ps, and scan stays at
+10 ns on ``clk``.
+
+The grade is a new set of base layers, built from synthesis. Its sources are
+release 1.3's with the patches in ``grade/``. The RTL patch sets the ID, IDCODE
+and revision, and forms the stream-in port's next ``s_axis_tready`` and
+``active`` from registers for each value of ``tvalid``, because the trial
+placement at 625 ps missed by 93.4 ps on that port (run record grade-1). The
+testbench patch expects the new ID and IDCODE, restates the bounds on the first
+input beat after each reset in terms of both clock periods, and prints the BIST
+power window as figures. The grade has its own constraints, at 625 ps, and its
+own flow settings: repair keeps the buffer on each port, every pin is placed
+from a table generated from release 1.3's LEF, and the spare groups of release
+1.2 are placed in the flow, 108 groups of fourteen cells. The macro rows, the
+band, the M7 reserve, the signal layers and the M8 and M9 grid are those of
+release 1.x.
+
+.. image:: images/layout_1600.png
+   :width: 640
+   :alt: The routed grade: macro rows north and south, weight macros in the band, upper-metal wires
+
+Release 2.0 is signed off by its own configuration,
+``signoff/hdc_engine_1600.toml``, with the grade's locked limits. Its sign-off
+run grade-4 gave SIGNOFF PASS in every mode at SS, TT and FF: setup +10.9 ps at
+SS, hold +7.1 ps at FF, 183.9 mW and 1.56% of static drop at the BIST workload
+(73.7 mW and 0.78% at the functional one),
+99.7% of lines and 97.1% of branches covered, and 28 of 30 and 19 of 20 mutants
+caught. 25 of the grade's 26 own checks passed on the same layout, the pin
+comparison with release 1.3 among them. The views check fails on the model of
+the ring inputs, which is up to 2.67 ps more optimistic than the block against
+the check's bound of 2.0 ps, and stands in ``signoff/pending``. The review of
+the grade added DR-40 to DR-45.
+
+The two grades differ in these hand-off views and figures, and the integration
+notes give them in full:
+
+================================ ====================== ======================
+View or figure                   Release 1.3            Release 2.0
+================================ ====================== ======================
+Port timing model (Liberty)      timed at 709 ps        timed at 625 ps
+IDCODE                           0x40DC0001             0x10DC1001
+Scan-chain definition            release 1.2's chains   the grade's own
+BIST power                       161.8 mW               183.9 mW
+Functional power                 65.0 mW                73.7 mW
+LEF abstract                     376 pins               the same 376 pins
+================================ ====================== ======================
+
+You build release 2.0's views, and read them back, with::
+
+   make grade-src
+   make RELEASE=2.0 views
+   make RELEASE=2.0 views-check
+
+They go to ``build/views-2.0`` under the names of the table below.
+
+Open in release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* The views check fails on the ring inputs' model (grade-4).
+* ``make signoff`` on a fresh checkout with the grade in it and the release
+  bars on the grade's configuration have not been run.
+* The farthest standard cell lies 19.98 um from its spare group, 0.02 um inside
+  the bound.
+
 Release 1.3
 -----------
 

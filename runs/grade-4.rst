@@ -83,7 +83,10 @@ Sign-off
    SIGNOFF PASS hdc_engine_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Power at the BIST workload was 183.9 mW over the window that the testbench
-printed, with 1.56% of static drop against 2.4%. Coverage was 99.7% of lines
+printed, with 1.56% of static drop against 2.4%. The functional workload's run
+(``signoff run signoff/hdc_engine_1600.toml -j 4 --only power,ir -D
+workload=workload``) gave 73.7 mW and 0.78% over its strip, from 14,197.7 to
+78,364.6 ns. Coverage was 99.7% of lines
 and 97.1% of branches. The mutant draw caught 28 of 30 and 19 of 20, and its
 three survivors are the three of release 1.x that no sequence at the ports can
 show (the HDC engine verification plan, Mutants), so the grade's bench patch
