@@ -155,10 +155,12 @@ test:
 	echo "test: $$(( $$(date +%s) - start )) s in all"; \
 	exit $$status
 
-test-steps: test-model test-function test-flow test-checks test-early test-layout test-routing test-eco-src \
-    test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src \
-    test-eco3-function test-eco3 test-eco3-eq test-grade-src test-grade-function test-grade-flow test-grade-early \
-    test-grade-layout test-grade-routing test-grade-eq
+# Make starts the steps in this order as their inputs are ready, so the two flows and then the two sets of layout
+# checks, which are the longest, come first.
+test-steps: test-model test-function test-flow test-grade-src test-grade-flow test-layout test-grade-layout \
+    test-routing test-grade-routing test-early test-grade-early test-checks test-eco-src test-eco-function test-eco \
+    test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src test-eco3-function test-eco3 \
+    test-eco3-eq test-grade-function test-grade-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
