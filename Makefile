@@ -135,12 +135,12 @@ synth: $(SYNTH_NETLIST)
 # The function checks run beside the two flows, and the own, early and layout checks side by side on their results.
 # Each step prints its time, and the output of each step is printed whole when it ends. The two sets of layout checks
 # set the length of the whole, with twelve timing sessions and four slow-corner audits each, so they share the 15
-# cores between them (7 and 6 jobs) and the smaller steps take two jobs each, with at most four steps at a time.
+# cores between them (7 and 6 jobs) and the smaller steps take two jobs each, with at most five steps at a time.
 CI_JOBS ?= 6
 CI_LAYOUT_JOBS ?= 7
 CI_EARLY_JOBS ?= 2
 CI_ECO_JOBS ?= 2
-CI_STEPS ?= 4
+CI_STEPS ?= 5
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
@@ -156,7 +156,8 @@ test:
 	exit $$status
 
 # Make starts the steps in this order as their inputs are ready, so the two flows and then the two sets of layout
-# checks, which are the longest, come first.
+# checks, which are the longest, come first. The other checks of release 1.0's layout and the ECO layouts wait for the
+# grade's flow, so that they do not take the step slots that the grade's layout checks need.
 test-steps: test-model test-function test-flow test-grade-src test-grade-flow test-layout test-grade-layout \
     test-routing test-grade-routing test-early test-grade-early test-checks test-eco-src test-eco-function test-eco \
     test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src test-eco3-function test-eco3 \
@@ -178,10 +179,10 @@ test-function:
 test-flow:
 	$(call ci_step,flow,$(MAKE) --no-print-directory flow)
 
-test-checks: test-flow
+test-checks: test-flow | test-grade-flow
 	$(call ci_step,checks,$(OWN_CHECKS_ENV) signoff/own_checks.sh $(OWN_CHECKS))
 
-test-early: test-flow
+test-early: test-flow | test-grade-flow
 	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/6_repair.def -j $(CI_EARLY_JOBS) \
 	    --out $(CI_OUT)/early)
 
@@ -194,7 +195,7 @@ CI_ROUTING_JOBS ?= 2
 test-layout: test-flow
 	$(call ci_step,layout,signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) --out $(CI_OUT)/layout)
 
-test-routing: test-flow
+test-routing: test-flow | test-grade-flow
 	$(call ci_step,routing,signoff run $(SIGNOFF_CONFIG) --only routing -j $(CI_ROUTING_JOBS) --out $(CI_OUT)/routing)
 
 # Release 1.1
@@ -209,7 +210,7 @@ test-eco-function: test-eco-src test-function
 	$(call ci_step,eco function,signoff run $(ECO_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_ECO_JOBS) \
 	    --out $(CI_OUT)/function-1.1)
 
-test-eco: test-eco-src test-flow test-function
+test-eco: test-eco-src test-flow test-function | test-grade-flow
 	$(call ci_step,eco,$(MAKE) --no-print-directory eco1 eco1-plan-bad)
 
 # The last database of the ECO's layout against the patched RTL
