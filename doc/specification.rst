@@ -1523,5 +1523,6 @@ is traced from its layout. A miss stands in ``signoff/pending`` with its figure,
 and no row there may name a configuration of release 1.x (DR-43). ``make
 signoff`` rebuilds releases 1.0 to 1.3, each to the final DEF of signoff-8 byte
 for byte, signs them off and then builds and signs off the grade. CI takes the
-grade through detailed routing beside the builds of release 1.x, with the job
-slots of the two sets of layout checks split between them (DR-45).
+grade through detailed routing and on to its GDS beside the builds of release
+1.x, with the job slots of the two sets of layout checks split between them
+(DR-45).

@@ -117,9 +117,15 @@ The views check failed, and stands in ``signoff/pending``:
    views_check:   SS: largest optimism 2.67 ps at ring_in_data[16], bound 2.0 ps
 
 Twelve ring inputs at SS, two at TT and two at FF read between 2.0 and 2.7 ps of
-optimism. The nets of ``ring_in_data[16]`` and ``ring_in_data[3]`` carry 9.7 and
-11.3 fF in the grade against 6.6 and 6.0 fF in release 1.3, which read 1.66 ps
-at most on the same ports. The cause inside the model was not traced. The ring
-inputs keep about 3.8 ns of slack, so no path of the top is at risk.
+optimism. The model's hold figures on the same ports are later by about the
+same amount (2.6 ps on ``ring_in_data[16]``), so the model's delay from the port
+to its registers is short by a fixed amount. That amount follows the wire RC of
+the port nets, which run about 46 um through the pin channels to their buffers.
+On ``ring_in_data[16]`` the grade's net has 1,204 ohm and 9.7 fF, against
+1,088 ohm and 6.6 fF in release 1.3, whose model read 1.66 ps on the same port.
+The RC product and the optimism are both 1.6 times release 1.3's, so the model
+appears to leave part of the port wire's delay out. This was not traced inside
+the model writer. The ring inputs keep about 3.8 ns of slack, so no path of the
+top is at risk.
 
 Not run here: ``make signoff`` on a fresh checkout and the release bars.
