@@ -136,6 +136,6 @@ written by grade-4.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 to ci-4 (the time of the CI run, ci-2 with release 1.1, ci-3 with
-release 1.2 and ci-4 with release 1.3). eco1-1, eco2-1 and eco3-1
+ci-1 to ci-5 (the time of the CI run, ci-2 with release 1.1, ci-3 with
+release 1.2, ci-4 with release 1.3 and ci-5 with release 2.0). eco1-1, eco2-1 and eco3-1
 also hold the runs of their ECOs that failed on the way.
