@@ -76,6 +76,8 @@ Open in release 2.0
   bars on the grade's configuration have not been run.
 * The farthest standard cell lies 19.98 um from its spare group, 0.02 um inside
   the bound.
+* The placer places the revision tie cells, and the unused tie of each bit
+  stands up to 70 um from the one in use.
 
 Release 1.3
 -----------

@@ -14,8 +14,8 @@ chains, so it comes with its own scan-chain definition. Release 1.2 adds no flop
 to a chain, and its scan-chain definition is that of release 1.1. Its spare
 flops are never clocked and stand off the chains. Release 1.3 changes metal only
 and adds no cell, so its scan-chain definition is that of release 1.2 as well.
-No release of the 1.41 GHz grade moves a memory macro, so the FAIL bit table
-holds for all four.
+No release moves a memory macro, and release 2.0 places every macro where
+release 1.x has it, so the FAIL bit table holds for all five.
 
 Release 2.0 is the 1.6 GHz grade, with the TAP, instructions and registers of
 release 1.3 and IDCODE 0x10DC1001. It is built anew from synthesis, so its
@@ -92,7 +92,11 @@ ID bit IDCODE bit Release 1.2         Release 1.3         Release 2.0
 In release 1.x the eight tie cells stand beside the ID read registers of the
 register ring, at about (159 to 161, 101 to 102) um in die coordinates, as the
 HDC engine floorplan (Spare groups) gives. Release 1.3 moves none of them. In
-release 2.0 they stand where the grade's own layout places them.
+release 2.0 the placer places them with the rest of the logic. The tie that
+drives each bit stands beside its loads, at about (122 to 125, 77 to 98) um,
+and the other tie of each pair at about (151 to 153, 138 to 139) um, up to
+70 um away, so a metal change that moves a bit of release 2.0 needs a longer
+wire than in release 1.x.
 
 MBIST_CTRL:
 
