@@ -35,6 +35,7 @@ grade-1   placed (17)   -93.4 ps (1)  -14.57 ns    not run   not routed not run 
 grade-2   sign-off (18) +10.8 ps (5)  0 ps (5)     +7.9 ps   none       0         16,117 um2
 grade-3   GDS (19)      +9.1 ps (5)   0 ps (5)     +8.4 ps   none       0         16,493 um2
 grade-4   PASS (20)     +10.9 ps (20) 0 ps (20)    +7.1 ps   none       0         16,342 um2
+grade-5   PASS (21)     +10.9 ps (21) 0 ps (21)    +7.1 ps   none       0         16,342 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -120,6 +121,9 @@ comparison had failed. Its cell area is the flow's own count, which reads
 (20) The grade with its pins fixed at release 1.3's: its own sign-off run with
 ``--record``, every mode at SS, TT and FF. Its cell area is sign-off's count,
 which leaves out the fill.
+
+(21) ``make signoff-2.0`` on a fresh checkout of commit 89d4767, which rebuilt
+the grade to grade-4's final DEF byte for byte, every step passed or listed.
 
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
