@@ -21,6 +21,9 @@ BENCH_CELLS ?= $(or $(wildcard $(SOURCE_DIR)tb/cells/*.v),$(BENCH_KIT_CELLS))
 BENCH_RUNS_P1 := "+test=workload +cpp_limit=144.2" "+test=full"
 BENCH_RUNS_P3 := "+test=workload +cpp_limit=48.44" "+test=full"
 
+# One run of a top with its plusargs: $(call bench_run,FILELIST,TOP,PLUSARGS)
+bench_run = $(BENCH_SIM) -f $(1) --top $(2) --seed $(BENCH_SEED) $(3) +period_ns=$(BENCH_PERIOD)
+
 # Run each plusargs entry and print its result: $(call bench_loop,FILELIST,RUNS,LOGDIR)
 define bench_loop
 	@mkdir -p $(3)
