@@ -22,6 +22,7 @@ ECO_BUILD := $(BUILD)/eco1
 ECO2_BUILD := $(BUILD)/eco2
 ECO3_BUILD := $(BUILD)/eco3
 GRADE_BUILD := $(BUILD)/grade
+LP_BUILD := $(BUILD)/lp
 
 ifeq ($(RELEASE),1.0)
 DESIGN_JSON := design.json
@@ -83,8 +84,33 @@ VIEWS_SETUP_DRIVE := 1
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing: make grade-src writes the grade's sources before a make with RELEASE=$(RELEASE))
 endif
+else ifeq ($(RELEASE),1.4)
+# Release 1.4 is the low-power revision of the 1.41 GHz part, built anew from synthesis on release 1.3's sources with
+# its own patches, constraints and flow settings, in folders of its own.
+RELEASE_BUILD := $(LP_BUILD)
+DESIGN_JSON := $(RELEASE_BUILD)/design.json
+SOURCE_DIR := $(RELEASE_BUILD)/src/
+RELEASE_SUFFIX := -$(RELEASE)
+SIGNOFF_NAME := $(TOP)_lp
+SYNTH_DIR := $(RELEASE_BUILD)/synth
+FLOW_SDC_DIR := constraints/$(TOP)_lp
+FLOW_SDC := $(FLOW_SDC_DIR)/$(TOP)_flow.sdc
+SYNTH_SDC := $(FLOW_SDC)
+FLOW_BLOCK_DIR := flow/$(TOP)_lp
+FLOW_BLOCK_SHARED := $(addprefix flow/$(TOP)/,setup.tcl timing.tcl floorplan.tcl clock.tcl eco.tcl) flow/$(TOP)_1600/pins.tcl
+FLOW_BUILD := $(RELEASE_BUILD)/layout
+FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+LAYOUT_DIR = $(FLOW_BUILD)
+EQ_LAYOUT_DIR := $(FLOW_BUILD)
+FLOORPLAN_CHECKS := check-floorplan check-floorplan-bad
+# The release has the grade's pins, so its ring input nets are as long, and its models are set for the port drivers
+# in the same way.
+VIEWS_SETUP_DRIVE := 1
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make lp-src writes the release's sources before a make with RELEASE=$(RELEASE))
+endif
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0, not $(RELEASE))
 endif
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -122,6 +148,10 @@ include $(sort $(wildcard tools/*.mk))
 -include grade/grade.mk
 -include grade/bench.mk
 -include grade/spares.mk
+-include lowpower/lowpower.mk
+-include lowpower/spares.mk
+-include lowpower/bench.mk
+-include lowpower/checks.mk
 -include checks/checks.mk
 -include checks/figures.mk
 -include checks/spares.mk
@@ -327,14 +357,20 @@ endif
 ifeq ($(RELEASE),2.0)
 OWN_CHECKS += check-spares check-spares-bad check-pins check-pins-bad grade-bounds
 endif
+# Release 1.4 adds the same spare and pin checks, the clock gate checks on the RTL and the bound on the functional
+# workload's power, which the sign-off run's second power run gives.
+ifeq ($(RELEASE),1.4)
+OWN_CHECKS += check-spares check-spares-bad check-pins check-pins-bad gate-checks gate-checks-bad
+SIGNOFF_OWN_EXTRA := check-power-func check-power-func-bad
+endif
 # The whole run also reads back the hand-off views, which CI does not build.
-SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) views-check views-check-bad
+SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) $(SIGNOFF_OWN_EXTRA) views-check views-check-bad
 # The own checks judge the final layout and its netlist, where their defaults take an earlier stage. The ECO's are
 # listed in signoff/pending under their names with the release's suffix.
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
@@ -373,10 +409,14 @@ signoff-1.3:
 	$(MAKE) --no-print-directory eco3-gds eco3-src
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff-1.3
 
-# The grade is built from synthesis in a make of release 2.0.
+# The grade and release 1.4 are built from synthesis in a make of their release.
 signoff-2.0:
 	$(MAKE) --no-print-directory grade-src
 	$(MAKE) --no-print-directory RELEASE=2.0 signoff-2.0
+
+signoff-1.4:
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory RELEASE=1.4 signoff-1.4
 endif
 
 # The committed bump sources must follow the final layout.

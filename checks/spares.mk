@@ -79,20 +79,20 @@ check-spares-bad: $(foreach fault,$(SPARES_FAULTS),$(SPARES_DIR)/bad_$(fault).de
 	@$(call spares_expect,revision,the revision ties read 6.*the plan gives 4)
 	@echo "check-spares-bad: each bad copy failed with its own message, as it must"
 
-else ifeq ($(RELEASE),2.0)
-SPARES_DIR ?= $(BUILD)/spares-check-2.0
+else ifneq ($(filter 1.4 2.0,$(RELEASE)),)
+SPARES_DIR ?= $(BUILD)/spares-check-$(RELEASE)
 SPARES_FAULTS := count reach unit tie output revision pair
 SPARES_LAYOUT ?= $(LAYOUT_DIR)/$(FLOW_BLOCK).final.def
-SPARES_PLAN ?= $(GRADE_SPARES)
+SPARES_PLAN ?= $(if $(filter 1.4,$(RELEASE)),$(LP_SPARES),$(GRADE_SPARES))
 SPARES_CHECK = python3 checks/check_spares.py --lef $(ECO2_LEFS) --plan $(SPARES_PLAN)
 
-# Bad copies of the grade's final layout, one kind of fault each
-# The grade's groups are numbered afresh with each layout, so the copies take the first four groups, which every plan
+# Bad copies of the final layout of the grade or of release 1.4, one kind of fault each
+# Their groups are numbered afresh with each layout, so the copies take the first four groups, which every plan
 # holds, and find the others in the plan. Removed groups would fail the count before the reach, so the reach and
 # unit copies move whole groups 300 um east, off the die, instead. The reach copy moves every grid and reach group
 # whose centre lies between x = 120 um and 180 um, which leaves most cells in the middle of that band 30 um from any
 # group, and the unit copy moves the BIST unit's own group. The revision copy swaps the two ties of bit 0, and the
-# pair copy moves the unused tie of bit 1 (the grade's revision is 1) 30 um east.
+# pair copy moves the unused tie of bit 1 (bit 1 is 0 in revisions 1 and 5) 30 um east.
 spares_labels = python3 -c 'import json, sys; print(" ".join(group["group"] for group in \
     json.load(open(sys.argv[1]))["groups"] if $(1)))' $(SPARES_PLAN)
 spares_move = awk -v labels="$$($(call spares_labels,$(1)))" \

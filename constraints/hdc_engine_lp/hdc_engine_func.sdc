@@ -1,0 +1,5 @@
+# HDC engine low-power revision, functional mode
+
+# Release 1.3's timing
+# The bank clock gates take no exception, so their gating checks are timed like any other path.
+source constraints/hdc_engine_func.sdc

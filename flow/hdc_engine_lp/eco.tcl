@@ -1,0 +1,3 @@
+# HDC engine low-power revision, ECO settings
+
+source flow/hdc_engine/eco.tcl

@@ -1,0 +1,32 @@
+# Release 1.4: functional power bound
+
+.PHONY: check-power-func check-power-func-bad
+
+# The functional target is judged on the sign-off command's power run at the functional workload, which make
+# signoff-1.4 writes beside the whole run. The report is read but never built here.
+POWER_FUNC_MAX_MW := 52.0
+POWER_FUNC_REPORT ?= $(SIGNOFF_DIR)/$(SIGNOFF_NAME).workload/report.json
+POWER_FUNC_DIR ?= $(BUILD)/power-bound$(RELEASE_SUFFIX)
+POWER_FUNC_CHECK = python3 checks/power_bound.py --max-mw $(POWER_FUNC_MAX_MW) --workload test=workload
+
+check-power-func:
+	$(POWER_FUNC_CHECK) --report $(POWER_FUNC_REPORT)
+
+# Copies of the report without the figure, and with it 0.01 mW over the bound, must each fail with their own message.
+check-power-func-bad:
+	@mkdir -p $(POWER_FUNC_DIR)
+	@test -s $(POWER_FUNC_REPORT) || { echo "check-power-func-bad: FAIL $(POWER_FUNC_REPORT) is missing"; exit 1; }
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_FUNC_REPORT) $(POWER_FUNC_DIR)/missing.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = float(sys.argv[3]); \
+	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_FUNC_REPORT) $(POWER_FUNC_DIR)/over.json \
+	    $$(echo "$(POWER_FUNC_MAX_MW) + 0.01" | bc)
+	@for case in missing:"gives no power_mw figure" over:"is over $(POWER_FUNC_MAX_MW)"; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    if $(POWER_FUNC_CHECK) --report $(POWER_FUNC_DIR)/$$name.json > $(POWER_FUNC_DIR)/$$name.log 2>&1; then \
+	        echo "check-power-func-bad: FAIL the $$name copy passed"; exit 1; \
+	    fi; \
+	    grep -q "power_bound: FAIL.*$$message" $(POWER_FUNC_DIR)/$$name.log || \
+	        { echo "check-power-func-bad: FAIL no '$$message' for the $$name copy"; exit 1; }; \
+	done
+	@echo "check-power-func-bad: the copy without the figure and the one over the bound failed, as they must"
