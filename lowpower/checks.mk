@@ -30,3 +30,15 @@ check-power-func-bad:
 	        { echo "check-power-func-bad: FAIL no '$$message' for the $$name copy"; exit 1; }; \
 	done
 	@echo "check-power-func-bad: the copy without the figure and the one over the bound failed, as they must"
+
+# Clock gate report
+# Each gate's output slew and the gating checks at its enable, one corner a session, on the routed report's
+# parasitics of the final layout
+.PHONY: gate-report
+gate-report: $(FLOW_BUILD)/11_final.odb
+	@test -s $(FLOW_BUILD)/11_final.func.spef || $(MAKE) --no-print-directory RELEASE=$(RELEASE) route-report
+	for corner in slow fast; do \
+	    FLOW_REPORT_CORNER=$$corner $(call pnr_run,flow/lib/gate_report.tcl,$(FLOW_BUILD)/logs/gate_report.$$corner.log); \
+	done
+	@cat $(FLOW_BUILD)/reports/11_final.func.slow.gates.rpt | tail -n 1
+	@cat $(FLOW_BUILD)/reports/11_final.func.fast.gates.rpt | tail -n 1
