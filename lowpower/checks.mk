@@ -42,3 +42,12 @@ gate-report: $(FLOW_BUILD)/11_final.odb
 	done
 	@cat $(FLOW_BUILD)/reports/11_final.func.slow.gates.rpt | tail -n 1
 	@cat $(FLOW_BUILD)/reports/11_final.func.fast.gates.rpt | tail -n 1
+
+# Power estimate of the placed layout
+# The activity file is the one that a sign-off power run leaves in its activity folder, for the workload and layout
+# named, for example build/signoff/hdc_engine_lp.workload/activity/activity.tcl.
+.PHONY: place-power
+place-power: $(FLOW_BUILD)/6_repair.odb
+	@test -s "$(POWER_ACTIVITY)" || { echo "place-power: POWER_ACTIVITY names no activity file"; exit 1; }
+	FLOW_POWER_MODE=$(or $(POWER_MODE),func) FLOW_POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    $(call pnr_run,flow/lib/power_estimate.tcl,$(FLOW_BUILD)/logs/power_estimate.log)

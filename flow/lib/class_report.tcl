@@ -55,6 +55,9 @@ foreach cell [get_cells *] {
 }
 set macros [get_cells -filter "ref_name=~fakeram_*" *]
 
+# Enables of the clock gates, whose gating checks form a class of their own
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"]
+
 # Worst path of a set: $(class_worst OPTIONS)
 proc class_worst {args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
@@ -79,6 +82,7 @@ foreach {class pattern} $classes {
     lappend rows [list $class {*}[class_worst {*}$options]]
 }
 lappend rows [list bist_select {*}[class_worst -to $macro_pins]]
+lappend rows [list clock_gating {*}[class_worst -to $gate_enables]]
 lappend rows [list stream_in {*}[class_worst -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]]]
 lappend rows [list crossing_out {*}[class_worst -from [get_clocks clk] -to [get_clocks {ring_clk tck}]]]
 lappend rows [list crossing_in {*}[class_worst -from [get_clocks {ring_clk tck}] -to [get_clocks clk]]]
