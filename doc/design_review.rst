@@ -26,6 +26,12 @@ requirements, the whole plan with the grade's section, the grade's locked limits
 and the locked testbench, and worked the budgets through at 625 ps on the run
 records of release 1.x. Two serious faults and four minor ones were found. The
 plan was fixed for each, and DR-43 was answered without a change to the lock.
+DR-46 to DR-52 come from the review of release 1.4, the low-power revision of
+the 1.41 GHz engine with clock-gated register banks, rebuilt from synthesis on
+release 1.3's sources. Its reviewer read the requirements and the whole plan
+with the section on release 1.4. Four faults and three minor ones were found,
+and the plan was fixed for each. DR-47 is kept as minor, because the
+constraints set no slew limit on clock paths.
 
 The last column names the testbench run (workload, strips, backpressure,
 bist_fault, bist_busy, weights, ring, resets, tap, and for release 1.1
@@ -35,7 +41,9 @@ full layout pass are run there. eco1-1 is the run record of the release 1.1
 ECO, eco2-1 and signoff-7 are the run records of release 1.2, and eco3-1 is
 the run record of release 1.3. For release 2.0, grade-1 is the record of the
 grade's first trial and grade-2 and later those of its closure, signoff-9 is
-the whole sign-off run of the release and ci-5 its CI record.
+the whole sign-off run of the release and ci-5 its CI record. For release 1.4,
+power-2 is the measurement on release 1.3's layout, lp-1 the trial, lp-2 and
+later the closure runs, and ci-6 the CI record.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +493,69 @@ the whole sign-off run of the release and ci-5 its CI record.
        time is measured and recorded. The grade's testbench patch adds checks
        inside the existing runs only.
      - the CI record of release 2.0, ci-5
+   * - DR-46
+     - A gate on the whole datapath in BIST would freeze the stream's refusal.
+       The skid buffer's ready is a register inside the datapath. If the gate
+       closed on the first BIST edge, ready would keep its value of 1 for the
+       2,560 cycles of March C-, and every beat sent during BIST would complete
+       its handshake and be lost.
+     - serious
+     - No gate covers the stream handshake, refusal or status flops
+       (``s_axis_tready``, ``active``, ``count``, ``in_valid``,
+       ``stream_err``). The stream input's beat and skid registers are gated
+       on the registered ready, and the arithmetic banks on their own load
+       conditions, which are all low while BIST runs.
+     - bist_busy and bist_fault, whose refused traffic runs in every BIST
+       run, on the RTL and on the routed netlist; the testbench patch's check
+       that ``s_axis_tready`` is low in every BIST cycle
+   * - DR-47
+     - The gate outputs' slew is not seen at SS, where the unsized RVT gates
+       are slowest. A gate that drives a small bank without a buffer after it
+       could sit well over 60 ps there unseen.
+     - minor
+     - The tree report of release 1.4 lists the slew at every gate output at
+       SS as well.
+     - the tree report of the release's closure run
+   * - DR-48
+     - Balancing every leaf would undo the early macro clock tap of release
+       1.x (DR-09). Each of the 2,042 macro inputs would then need about 63 ps
+       of hold at FF, about 3.6% of cell area in hold buffers, and the gather
+       would lose its early launch.
+     - serious
+     - The macro clock pins keep release 1.3's early tap, and the balance
+       applies to the register leaves only.
+     - the hold-area check and the gather class in the release's run records
+   * - DR-49
+     - Builds side by side under split threads would break the byte-for-byte
+       rebuilds, because placement follows the thread count. Three
+       91,000-cell builds and sign-offs at once may not fit the memory.
+     - serious
+     - Only the sign-off threads are split. Every layout stage keeps its
+       pinned thread count, and the number of runs at once is set from their
+       measured memory and serial times.
+     - the whole ``make signoff`` run with release 1.4, with its DEF table
+   * - DR-50
+     - The gate rule counted the functional workload only. The datapath's
+       gate in BIST saves nothing in the functional window, yet the 140 mW
+       goal needs BIST logic power to fall from 61.0 to about 39 mW.
+     - serious
+     - Each gate is judged on its saving at both workloads.
+     - the bank table of the specification (Release 1.4) with both
+       fractions, from power-2, and the power runs at both workloads
+   * - DR-51
+     - Throughput at P = 1 and 3 cannot run on the routed netlist, because
+       only P = 2 is laid out.
+     - minor
+     - P = 1 and 3 run on the patched RTL, and P = 2 on the RTL and on the
+       routed netlist.
+     - the release's own checks (``bench-p1``, ``bench-p3``, ``netsim``)
+   * - DR-52
+     - Revision 5 could be read by two netlists. Release 1.4 keeps part
+       number 0x0DC0 with chains of its own, and a later metal fix on release
+       1.3's spares would also become revision 5.
+     - minor
+     - Release 1.4 supersedes release 1.3 for the 1.41 GHz part, release 1.3
+       takes no further revision, and a later metal fix goes onto release
+       1.4's spares as revision 6.
+     - the IDCODE read in the netlist BIST of release 1.4, and the test access
+       description

@@ -7,16 +7,19 @@ on ``tck`` and the scan ports. This page gives everything that can be observed a
 these ports, so that you can write a testbench or a driver from it alone. Timing
 budgets and pin sides are in the specification.
 
-It covers releases 1.0 to 1.3 and release 2.0. Release 1.1 adds an optional
+It covers releases 1.0 to 1.4 and release 2.0. Release 1.1 adds an optional
 ReLU at the output, set for each strip by QUANT3 bit 24 (OUT_RELU), and changes
 the ID and IDCODE values. Release 1.2 has the function of release 1.1 and
 changes only the ID and IDCODE values again. Release 1.3 refuses a weight word
 with layer number 3 and changes the ID and IDCODE values. Release 2.0 is the
 1.6 GHz grade. It has the function of release 1.3 with ``clk`` at 625 ps and its
 own ID and IDCODE values, so a time on this page that follows from the ``clk``
-period is given at 709 ps unless the grade's figure stands beside it. Every
-other port, register, value and timing is the same in all five releases, and a
-value or behaviour that belongs to some releases alone is marked with them.
+period is given at 709 ps unless the grade's figure stands beside it. Release
+1.4 is a low-power revision of release 1.3, with its register banks
+clock-gated, and differs from it at the ports only in its ID and IDCODE values.
+Every other port, register, value and timing is the same in all six releases,
+and a value or behaviour that belongs to some releases alone is marked with
+them.
 
 Ports
 -----
@@ -209,6 +212,7 @@ Address Name        Access Reset            Contents
                            0x48444302 (1.1) revision, see Identification
                            0x48444303 (1.2)
                            0x48444304 (1.3)
+                           0x48444305 (1.4)
                            0x48444311 (2.0)
 0x01    CONTROL     WO     0                Commands, see below
 0x02    STATUS      RO     0                State and sticky errors, see below
@@ -390,8 +394,9 @@ loads 0b0001.
 Instruction  Code   Length Data register
 ============ ====== ====== ===============================================
 IDCODE       0x1    32     0x10DC0001 (1.0), 0x20DC0001 (1.1),
-                           0x30DC0001 (1.2), 0x40DC0001 (1.3) or
-                           0x10DC1001 (2.0), captured in Capture-DR
+                           0x30DC0001 (1.2), 0x40DC0001 (1.3),
+                           0x50DC0001 (1.4) or 0x10DC1001 (2.0),
+                           captured in Capture-DR
 MBIST_CTRL   0x8    1      Bit 0 RUN
 MBIST_STATUS 0x9    28     Captured status, shifted-in bits ignored
 SCAN_CFG     0xA    2      Bit 0 TEST_MODE, bit 1 REFUSED (capture only)
@@ -460,25 +465,26 @@ Release Grade                   ID            IDCODE                Revision
 1.1     1.41 GHz                0x48444302    0x20DC0001            2
 1.2     1.41 GHz                0x48444303    0x30DC0001            3
 1.3     1.41 GHz                0x48444304    0x40DC0001            4
+1.4     1.41 GHz                0x48444305    0x50DC0001            5
 2.0     1.6 GHz                 0x48444311    0x10DC1001            1
 ======= ======================= ============= ===================== ===========
 
 ID fields:
 
 ===== ========= ======================== ====================================
-Bits  Field     Releases 1.0 to 1.3      Release 2.0
+Bits  Field     Releases 1.0 to 1.4      Release 2.0
 ===== ========= ======================== ====================================
 31:8  Block     0x484443 (HDC in ASCII)  0x484443
 7:4   Grade     0 (1.41 GHz)             1 (1.6 GHz)
-3:0   Revision  1 to 4                   1
+3:0   Revision  1 to 5                   1
 ===== ========= ======================== ====================================
 
 IDCODE fields:
 
 ===== ===================== ======================== ========================
-Bits  Field                 Releases 1.0 to 1.3      Release 2.0
+Bits  Field                 Releases 1.0 to 1.4      Release 2.0
 ===== ===================== ======================== ========================
-31:28 Version (revision)    1 to 4                   1
+31:28 Version (revision)    1 to 5                   1
 27:12 Part number           0x0DC0                   0x0DC1
 11:1  Manufacturer identity 0x000                    0x000
 0     Fixed                 1                        1
@@ -486,7 +492,9 @@ Bits  Field                 Releases 1.0 to 1.3      Release 2.0
 
 The revision restarts at 1 in release 2.0, because the grade is a new set of
 base layers, so release 1.0 and release 2.0 both have version 1. Tell them apart
-by ID bits 7:4 or by the IDCODE part number.
+by ID bits 7:4 or by the IDCODE part number. Release 1.4 supersedes release
+1.3 for the 1.41 GHz part, so release 1.3 takes no further revision and the
+next metal fix of this part is revision 6, on release 1.4's spares.
 
 Memory BIST
 -----------

@@ -12,7 +12,9 @@ Release 1.2 adds spare cells and a revision that a metal change can move, so
 that later fixes need new metal masks only. Release 1.3 refuses a weight word
 for a layer that does not exist, and is made in metal alone on those spares.
 Release 2.0 is a speed grade of release 1.3 at 625 ps (1.6 GHz), built anew
-from synthesis in the same outline and with the same pins.
+from synthesis in the same outline and with the same pins. Release 1.4 is a
+low-power revision of release 1.3 that gates the clocks of its register banks,
+also built anew from synthesis.
 
 Pixels enter on the west edge and leave on the east edge, one pixel of 16 INT8
 channels per 128-bit AXI4-Stream beat. The three layers run at the same time on
@@ -1530,3 +1532,260 @@ for byte, signs them off and then builds and signs off the grade. CI takes the
 grade through detailed routing and on to its GDS beside the builds of release
 1.x, with the job slots of the two sets of layout checks split between them
 (DR-45).
+
+Release 1.4
+-----------
+
+Release 1.3 draws 65.0 mW at the functional workload and 161.8 mW at the BIST
+workload (power-2). Its logic draws more in BIST, with the datapath idle, than
+at full rate, because the clock pins of its 20,000 flops draw most of the
+logic's power and only the macro and drain registers are gated. Release 1.4 is
+a low-power revision of the 1.41 GHz part that gates the clocks of its register
+banks while they hold. It has the function, pins, outline, timing and test of
+release 1.3, and it is a new set of base layers, built from synthesis like
+release 2.0. It supersedes release 1.3 for the 1.41 GHz part.
+
+================================ ====================== ==========================
+Value                            Release 1.3            Release 1.4
+================================ ====================== ==========================
+``clk`` in func and bist, at SS  709 ps (1.41 GHz)      709 ps (1.41 GHz)
+ID                               0x48444304             0x48444305
+IDCODE                           0x40DC0001             0x50DC0001
+Clock gates                      25 macro, 3 drain      25 macro, 3 drain, 49 bank
+Scan-chain definition            that of release 1.2    its own, from its layout
+Power, BIST workload             161.8 mW (power-2)     at most 140.0 mW
+Power, functional workload       65.0 mW (power-2)      at most 52.0 mW
+================================ ====================== ==========================
+
+Both power targets are judged by the sign-off command's power check at TT on the
+final netlist with its parasitics, over the windows of release 1.x in ``clk``
+cycles: at the functional workload the strip from its first input beat to its
+last output beat (14,197.9 to 86,988.8 ns), and at the BIST workload the first
+BIST run, 18,545 to 20,370 ns. The testbench prints the BIST run's 2,560 March
+C- operations as 18,546.0 to 20,361.0 ns, inside that window. The 140 mW bound
+at the BIST workload is a goal of the locked limits, and the 52.0 mW bound at
+the functional one is the own check ``check-power-func``, which reads the
+functional run's report and fails where the figure is missing. IR is judged at
+the BIST workload, which stays the higher because its macros alone draw
+100.8 mW. Every other target is that of release 1.3. The power figures are
+estimates, because glitch power is not counted and the macros have a typical
+view only.
+
+The revision is 5, so ID reads 0x48444305 and IDCODE 0x50DC0001. Release 1.3
+takes no further revision, and a later metal fix of this part goes onto release
+1.4's spares as revision 6, because the two netlists have different scan chains
+and must never read the same IDCODE. The revision comes from the four
+``revision_bit`` wrappers of release 1.2, and the spare stage moves the unused
+tie of each bit beside the tie in use, as for release 2.0.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each register bank that shares an enable takes one gate, through the
+``clock_gate`` wrapper with its test enable on ``scan_en``. A bank takes a gate
+when its flop count and its hold fractions at the two workloads promise more
+saving than the gate and its subtree cost. Each workload is judged on its own,
+because the MAC arrays hold in fewer than half of the functional cycles but in
+every BIST cycle, where they give most of what the BIST goal needs (DR-50). The table gives each bank with its enable, its hold
+fraction (the share of ``clk`` cycles in which it does not load, from
+power-2), and the expected saving, which is its flops' power in release 1.3
+times the hold fraction. The saving is an upper bound, because the gate, its
+subtree and the data pins in load cycles are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 10 10 10 10
+
+   * - Bank (gate)
+     - Flops
+     - Enable
+     - Hold, func
+     - Hold, BIST
+     - Saving, func
+     - Saving, BIST
+   * - MAC arrays, products and accumulators (``u_layerN.u_mac_gate``)
+     - 3 x 2,400
+     - a block's compute, its pipeline and its drain copy (``compute_busy``,
+       ``stage_valid``, ``stage_last``, ``acc_done``)
+     - 0.46
+     - 1
+     - 6.9 mW
+     - 12.9 mW
+   * - Requantizers (``u_layerN.u_requantizer.u_data_gate``)
+     - 3 x 328
+     - a result in the pipeline (``in_valid``, ``valid[3:0]``)
+     - 0.85
+     - 1
+     - 1.6 mW
+     - 1.8 mW
+   * - Crossbar words (``u_layerN.u_crossbar_gate``)
+     - 3 x 256
+     - ``capture_en``, or the operand buffer's load
+     - 0.80
+     - 1
+     - 1.1 mW
+     - 1.4 mW
+   * - Weight registers (``u_layerN.u_weight_gate``)
+     - 3 x 128
+     - ``weight_rd_valid`` outside BIST
+     - 0.46
+     - 1
+     - 0.6 mW
+     - 0.6 mW
+   * - Packing and output fields (``u_layerN.u_pack_gate``)
+     - 3 x 144
+     - ``lane_start`` or ``result_valid``
+     - 0.87
+     - 1
+     - 0.7 mW
+     - 0.8 mW
+   * - Block descriptors (``u_layerN.u_info_gate``)
+     - 3 x 122
+     - a block's accept, fetch end or drain copy
+     - 0.99
+     - 1
+     - 0.6 mW
+     - 0.7 mW
+   * - Residual pixels (``u_residual_out.u_pix_gate``)
+     - 524
+     - ``take``
+     - 0.99
+     - 1
+     - 0.9 mW
+     - 0.9 mW
+   * - Residual requests (``u_residual_out.u_request_gate``)
+     - 66
+     - ``take``, ``req1_valid`` or ``req2_valid``
+     - 0.98
+     - 1
+     - 0.1 mW
+     - 0.1 mW
+   * - Residual responses (``u_residual_out.u_response_gate``)
+     - 192
+     - ``res_rd_valid``, ``rsp1_valid`` or ``rsp2_valid``
+     - 0.97
+     - 1
+     - 0.3 mW
+     - 0.3 mW
+   * - Residual inputs (``u_residual_out.u_input_gate``)
+     - 512
+     - ``rsp3_valid``
+     - 0.99
+     - 1
+     - 0.9 mW
+     - 0.9 mW
+   * - Output and spare words (``u_residual_out.u_out_gate``)
+     - 258
+     - ``pop`` or ``spare_valid``
+     - 0.99
+     - 1
+     - 0.4 mW
+     - 0.5 mW
+   * - Stream input beat and skid (``u_stream_in.u_data_gate``)
+     - 411
+     - registered ``s_axis_tready`` or ``in_valid``
+     - 0.99
+     - 1
+     - 0.9 mW
+     - 0.7 mW
+   * - Collar request words (``...u_collar.u_access_gate``, 25 gates)
+     - 22 x 73, 3 x 137
+     - ``request_ce``, the macro's access
+     - 0.46 to 1
+     - 0.005
+     - 3.1 mW
+     - 0
+   * - Drain registers (``u_layerN.u_drain_gate``, release 1.0)
+     - 3 x 1,024
+     - ``drain_copy``
+     - 1.00
+     - 1
+     - kept
+     - kept
+
+The banks hold 14,100 flops. Those that stay on the free clock (about 3,000)
+are the scheduler's tables and counters, the register ring, the ring buffers'
+arbiters, the control flops of each unit and every flop with a synchronous
+reset. The scheduler's tables were left ungated because they draw 1.6 mW at
+both workloads, which the targets did not need.
+
+These rules hold for every gate:
+
+* An enable is formed from registers through a few gates. It never comes from
+  an input port through logic, because the gate's clock pin lies ahead of its
+  flops by the subtree's insertion delay. The stream input's beat registers
+  take the registered ``s_axis_tready``, under which every offered beat is
+  taken, and the output words take ``pop`` or ``spare_valid`` and never
+  ``m_axis_tready``. The enable muxes of the banks stay in the RTL, so each
+  register loads in exactly the cycles of release 1.3.
+* A bank with a synchronous reset is clocked during reset. No gated bank has
+  one: every flop with a reset, such as the valid bits and pointers, stays on
+  the free clock, and the reset X check passes.
+* No gate covers the stream handshake, refusal or status flops
+  (``s_axis_tready``, ``active``, ``count``, ``in_valid``, ``stream_err``),
+  which take their blocking values in the first cycles of BIST and hold
+  ``s_axis_tready`` low throughout it (DR-46).
+* Every arithmetic bank (MAC arrays, requantizers, crossbar, weight, packing
+  and residual registers) is closed while BIST runs, because its load
+  conditions are all low then. The weight registers' enable also takes
+  ``bist_active``, because the weight collar marks the March reads as valid.
+  Each of these conditions is a registered state, so a gate closes only after
+  the state that closes it is taken, and it opens again on every way out of
+  BIST (done, TAP reset, ``rst_n``) as soon as its bank loads. The collars'
+  request words stay clocked in BIST, where March C- accesses every macro in
+  each cycle.
+* The clock gating setup and hold checks of every gate are timed in every mode
+  at SS, TT and FF, with no timing exception.
+* The accumulate loop stays one cycle and the tap fetch four. No latency or rate
+  changes, and the workload still takes 71.93 cycles a pixel at P = 2.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built through the gates, with each gate placed by its bank and the
+register leaves balanced from the root, gated and ungated alike. The flow gives
+every bank gate the kit's ICGx5 LVT cell, as release 1.x does for its drain
+gates, because a gate drives the root of a subtree of up to 2,400 flops. The
+macro clock pins keep release 1.3's early tap on the register tree, so the hold
+repair of the 2,042 macro inputs stays small and the gather keeps its launch
+(DR-48). ``make RELEASE=1.4 gate-report`` lists every gate's output slew and the
+gating checks at its enable at SS and at FF, on the routed layout, beside the
+tree report's skew, insertion and clock-pin slew (DR-47). Timing is closed in
+the order of release 2.0: threshold voltage, sizing, useful skew, placement, and
+RTL last.
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+The release is built from release 1.3's sources (``rtl/`` with the three patch
+sets in ``eco/``) and one RTL patch of its own, ``lowpower/rtl.patch``, applied
+after them to a copy in ``build/lp/src``. The patch holds the ID and the clock
+gates only. The constraints in ``constraints/hdc_engine_lp`` are release 1.3's,
+sourced as they stand, and the flow settings in ``flow/hdc_engine_lp`` are
+release 1.0's, with the pins of release 1.3 and the bank gates in the tree's
+list of strong gates. ``make RELEASE=1.4 synth``, ``place``, ``route`` or
+``flow`` runs the stages in ``build/lp``, and releases 1.0 to 1.3 and 2.0 build
+as before.
+
+The testbench is locked. The release's patch, ``lowpower/tb.patch``, changes
+the expected ID and IDCODE, prints the BIST run's window as figures and checks
+in every BIST run that ``s_axis_tready`` is low from the RUN update to the DONE
+read. Clock gating is invisible at the ports, so the patch also adds a second
+top, ``clock_gating_tb``, which runs the testbench and checks each of the 52
+gated clocks against its bank on the RTL: no edge while BIST runs or between
+strips, where the bank must hold, and an edge at every clock edge that loads
+it. The sign-off command runs the testbench alone, because its bench may not
+reach inside the design, so ``make RELEASE=1.4 gate-checks`` runs every bench
+run under ``clock_gating_tb``, and ``gate-checks-bad`` holds the MAC gate open
+in a copy of the RTL and sees the checks fail.
+
+The sign-off configuration is ``signoff/hdc_engine_lp.toml``, which includes the
+locked ``signoff/hdc_engine_lp.limits.toml`` and release 1.x's power windows,
+and no other limits file. Besides SIGNOFF PASS, the release passes the own
+checks of release 1.x on its routed netlist (16 chains within 2% with
+lockups and the release's own chain file, scan shift and capture, netlist BIST
+from the TAP with IDCODE 0x50DC0001 and every macro's status, the reset X check,
+equivalence to the patched RTL, hold area, SLVT share, IR at both workloads and
+throughput at P = 2), throughput at P = 1 and 3 on the patched RTL (DR-51), the
+spare check, the pin comparison with release 1.3's LEF, the gate checks and the
+functional power bound.

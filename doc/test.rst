@@ -8,14 +8,14 @@ the TAP works in the functional, BIST and scan modes alike.
 The behaviour at the ports is specified in the HDC engine interface (TAP and
 Memory BIST), and the scan chains are described in the HDC engine scan chains.
 
-This description covers releases 1.0 to 1.3 and release 2.0. At the TAP they
+This description covers releases 1.0 to 1.4 and release 2.0. At the TAP they
 differ only in the IDCODE value. Release 1.1 adds a few flops to the scan
 chains, so it comes with its own scan-chain definition. Release 1.2 adds no flop
 to a chain, and its scan-chain definition is that of release 1.1. Its spare
 flops are never clocked and stand off the chains. Release 1.3 changes metal only
 and adds no cell, so its scan-chain definition is that of release 1.2 as well.
 No release moves a memory macro, and release 2.0 places every macro where
-release 1.x has it, so the FAIL bit table holds for all five.
+release 1.x has it, so the FAIL bit table holds for all six.
 
 Release 2.0 is the 1.6 GHz grade, with the TAP, instructions and registers of
 release 1.3 and IDCODE 0x10DC1001. It is built anew from synthesis, so its
@@ -24,6 +24,19 @@ netlist and scan chains differ from those of release 1.x, and its part number
 from its own layout, with 16 chains within 2% of each other and a lockup latch
 wherever a chain passes from one clock to the other. Memory BIST runs at speed
 with ``clk`` at 625 ps.
+
+Release 1.4 is the low-power revision of the 1.41 GHz part, with the TAP,
+instructions and registers of release 1.3 and IDCODE 0x50DC0001. It keeps part
+number 0x0DC0 and moves the version field to 5. Like release 2.0 it is built
+anew from synthesis, so it comes with its own scan-chain definition
+(``hdc_engine.scan_chains`` among its views), traced from its own layout with
+16 chains within 2% of each other and lockup latches. Release 1.4 supersedes
+release 1.3 for the 1.41 GHz part. Release 1.3 takes no further revision, and a
+later metal fix of this part is made on release 1.4's spares as revision 6, so
+that every version of part 0x0DC0 names one netlist and one scan-chain
+definition. The clock gates of release 1.4 take ``scan_en`` on their test
+enable, so every register is clocked while the chains shift, and in capture each
+bank is clocked only when its own enable is high.
 
 Instructions
 ------------
@@ -53,19 +66,20 @@ Data registers
 --------------
 
 IDCODE reads 0x10DC0001 in release 1.0, 0x20DC0001 in release 1.1, 0x30DC0001
-in release 1.2, 0x40DC0001 in release 1.3 and 0x10DC1001 in release 2.0. Its
+in release 1.2, 0x40DC0001 in release 1.3, 0x50DC0001 in release 1.4 and
+0x10DC1001 in release 2.0. Its
 manufacturer field holds 0, which is no JEDEC code, so you identify the engine
 and its grade by the part number and the engine's position in the TAP chain,
 and the revision by the version field.
 
-======= ===================== =========== =========== =========== =========== ===========
-Bits    Field                 Release 1.0 Release 1.1 Release 1.2 Release 1.3 Release 2.0
-======= ===================== =========== =========== =========== =========== ===========
-31:28   Version               0x1         0x2         0x3         0x4         0x1
-27:12   Part number           0x0DC0      0x0DC0      0x0DC0      0x0DC0      0x0DC1
-11:1    Manufacturer identity 0x000       0x000       0x000       0x000       0x000
-0       Fixed                 1           1           1           1           1
-======= ===================== =========== =========== =========== =========== ===========
+======= ===================== =========== =========== =========== =========== =========== ===========
+Bits    Field                 Release 1.0 Release 1.1 Release 1.2 Release 1.3 Release 1.4 Release 2.0
+======= ===================== =========== =========== =========== =========== =========== ===========
+31:28   Version               0x1         0x2         0x3         0x4         0x5         0x1
+27:12   Part number           0x0DC0      0x0DC0      0x0DC0      0x0DC0      0x0DC0      0x0DC1
+11:1    Manufacturer identity 0x000       0x000       0x000       0x000       0x000       0x000
+0       Fixed                 1           1           1           1           1           1
+======= ===================== =========== =========== =========== =========== =========== ===========
 
 Releases 1.0 and 2.0 have the same version field, because the revision
 restarts at 1 with the grade's new base layers. Only the part number tells
@@ -78,16 +92,17 @@ each revision bit comes from its own wrapper, ``u_revision_0`` to
 by side. One of the two drives the bit and the other is left unconnected, so a
 metal-only revision moves a bit by moving its net from one tie cell to the
 other. Release 1.3 is such a revision and moves bits 0, 1 and 2. Release 2.0
-has the same wrappers and starts at revision 1.
+has the same wrappers and starts at revision 1. Release 1.4 has them too, at
+revision 5.
 
-====== ========== =================== =================== ===================
-ID bit IDCODE bit Release 1.2         Release 1.3         Release 2.0
-====== ========== =================== =================== ===================
-0      28         ``u_high`` (1)      ``u_low`` (0)       ``u_high`` (1)
-1      29         ``u_high`` (1)      ``u_low`` (0)       ``u_low`` (0)
-2      30         ``u_low`` (0)       ``u_high`` (1)      ``u_low`` (0)
-3      31         ``u_low`` (0)       ``u_low`` (0)       ``u_low`` (0)
-====== ========== =================== =================== ===================
+====== ========== ================= ================= ================= =================
+ID bit IDCODE bit Release 1.2       Release 1.3       Release 1.4       Release 2.0
+====== ========== ================= ================= ================= =================
+0      28         ``u_high`` (1)    ``u_low`` (0)     ``u_high`` (1)    ``u_high`` (1)
+1      29         ``u_high`` (1)    ``u_low`` (0)     ``u_low`` (0)     ``u_low`` (0)
+2      30         ``u_low`` (0)     ``u_high`` (1)    ``u_high`` (1)    ``u_low`` (0)
+3      31         ``u_low`` (0)     ``u_low`` (0)     ``u_low`` (0)     ``u_low`` (0)
+====== ========== ================= ================= ================= =================
 
 In release 1.x the eight tie cells stand beside the ID read registers of the
 register ring, at about (159 to 161, 101 to 102) um in die coordinates, as the
@@ -98,7 +113,8 @@ each pair, which has no connection, to the free site beside it (0.16 um centre
 to centre, within the plan's bound of 3 um). A metal change that moves a bit of
 release 2.0 therefore stays within a few microns, as in release 1.x.
 ``make RELEASE=2.0 check-spares`` holds each pair within the bound, and its bad
-copy with one tie moved 30 um fails it.
+copy with one tie moved 30 um fails it. Release 1.4's spare stage does the same,
+and ``make RELEASE=1.4 check-spares`` holds its pairs to the same bound.
 
 MBIST_CTRL:
 
