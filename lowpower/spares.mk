@@ -15,9 +15,12 @@ LP_SPARES_REVISION_PAIR ?= 3.0
     flow/lib/spare_groups_import.tcl lowpower/spares.mk
 10_3_spares_threads := $(FLOW_ROUTE_THREADS)
 
-# The final stage starts from the spare groups.
-$(FLOW_BUILD)/11_final.odb: $(FLOW_BUILD)/10_3_spares.odb
-11_final_env := FLOW_FINAL_FROM=10_3_spares
+# Buffer every input port that drives logic without a buffer of its own, then start the final stage from there
+10_4_port_buffers_script := flow/lib/port_buffers.tcl
+10_4_port_buffers_threads := $(FLOW_ROUTE_THREADS)
+$(FLOW_BUILD)/10_4_port_buffers.odb: $(FLOW_BUILD)/10_3_spares.odb
+$(FLOW_BUILD)/11_final.odb: $(FLOW_BUILD)/10_4_port_buffers.odb
+11_final_env := FLOW_FINAL_FROM=10_4_port_buffers
 
 # Plan the groups on the routed layout
 # The sources hold the revision ties, so the plan adds no revision select and takes the tie in use of each bit as it is
