@@ -180,7 +180,8 @@ CI_OUT := $(BUILD)/ci
 .PHONY: test test-steps test-model test-function test-flow test-checks test-early test-layout test-routing \
     test-eco-src test-eco-function test-eco test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq \
     test-eco3-src test-eco3-function test-eco3 test-eco3-eq test-grade-src test-grade-function test-grade-flow \
-    test-grade-early test-grade-layout test-grade-routing test-grade-eq
+    test-grade-early test-grade-layout test-grade-routing test-grade-eq test-lp-src test-lp-function test-lp-flow \
+    test-lp-early test-lp-eq
 
 test:
 	@start=$$(date +%s); \
@@ -195,7 +196,7 @@ test:
 test-steps: test-model test-function test-flow test-grade-src test-grade-flow test-layout test-grade-layout \
     test-routing test-grade-routing test-early test-grade-early test-checks test-eco-src test-eco-function test-eco \
     test-eco-eq test-eco2-src test-eco2-function test-eco2 test-eco2-eq test-eco3-src test-eco3-function test-eco3 \
-    test-eco3-eq test-grade-function test-grade-eq
+    test-eco3-eq test-grade-function test-grade-eq test-lp-src test-lp-flow test-lp-early test-lp-function test-lp-eq
 	@echo "test: every step passed or is listed in signoff/pending"
 
 # Run one step and print its time: $(call ci_step,NAME,COMMAND)
@@ -321,6 +322,29 @@ test-grade-routing: test-grade-flow
 test-grade-eq: test-grade-flow
 	$(call ci_step,grade equivalence,$(MAKE) --no-print-directory RELEASE=2.0 eq)
 
+# Release 1.4
+# The low-power revision is synthesized and laid out through detailed routing once release 1.0's flow has ended, so
+# that the two flows of release 1.0 and the grade have the machine first. Its bench runs with the release's patch and
+# under the clock gate checks, and its early check and equivalence run on its placed and routed layouts.
+LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
+
+test-lp-src: | test-flow
+	$(call ci_step,1.4 sources and synthesis,$(MAKE) --no-print-directory lp-synth)
+
+test-lp-function: test-lp-src test-function
+	$(call ci_step,1.4 function,signoff run $(LP_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench -j $(CI_GRADE_JOBS) \
+	    --out $(CI_OUT)/function-1.4 && $(MAKE) --no-print-directory RELEASE=1.4 gate-checks gate-checks-bad)
+
+test-lp-flow: test-lp-src
+	$(call ci_step,1.4 flow to detailed route,$(MAKE) --no-print-directory RELEASE=1.4 route)
+
+test-lp-early: test-lp-flow
+	$(call ci_step,1.4 early,signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_BUILD)/layout/6_repair.def \
+	    -j $(CI_EARLY_JOBS) --out $(CI_OUT)/early-1.4)
+
+test-lp-eq: test-lp-flow
+	$(call ci_step,1.4 equivalence,$(MAKE) --no-print-directory RELEASE=1.4 eq)
+
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
@@ -370,30 +394,77 @@ SIGNOFF_OWN_CHECKS := $(OWN_CHECKS) $(SIGNOFF_OWN_EXTRA) views-check views-check
 OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_LAYOUT=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.def \
     SCAN_NETLIST=$(LAYOUT_DIR)/$(FLOW_BLOCK).final.v$(if $(RELEASE_SUFFIX), OWN_CHECKS_SUFFIX=$(RELEASE_SUFFIX))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-branches signoff-chain \
+    signoff-chain-views signoff-grade-run signoff-grade-own signoff-lp-run signoff-lp-own
+
+# The whole run goes in three branches side by side: the 1.x chain (release 1.0, then the ECOs 1.1, 1.2 and 1.3 on
+# it), the grade and release 1.4. Every layout stage keeps the thread count pinned in the flow, so that each build
+# gives its reference DEF, and only the sign-off command's threads are split between the branches, within the
+# memory that three whole runs at once may take. The grade's and release 1.4's own checks compare their pins with
+# release 1.3's abstract, so they wait for the chain to have written it.
+SIGNOFF_DISK_GB ?= 60
+SIGNOFF_CHAIN_THREADS ?= 4
+SIGNOFF_GRADE_THREADS ?= 3
+SIGNOFF_LP_THREADS ?= 3
+SIGNOFF_BRANCH = $(MAKE) --no-print-directory RELEASE=1.0
+
 signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.0 || failed=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.1 || failed=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.2 || failed=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-1.3 || failed=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-2.0 || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2, 1.3 or 2.0"; exit 1; fi; \
+	@free=$$(df -BG --output=avail . | tail -n 1 | tr -dc '0-9'); \
+	if [ -z "$$free" ] || [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "signoff: FAIL $${free:-no} GB free on the build's disk, and the run needs $(SIGNOFF_DISK_GB) GB"; exit 1; \
+	fi; \
+	echo "signoff: $$free GB free, at least $(SIGNOFF_DISK_GB) GB needed"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=line signoff-branches; status=$$?; \
+	echo "signoff: $$(( $$(date +%s) - start )) s in all"; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0"; exit 1; fi; \
 	echo "signoff: every release passed or is listed in signoff/pending"
 
+signoff-branches: signoff-chain signoff-grade-own signoff-lp-own
+
+signoff-chain-views:
+	$(SIGNOFF_BRANCH) signoff-1.0 SIGNOFF_THREADS=$(SIGNOFF_CHAIN_THREADS)
+	$(SIGNOFF_BRANCH) signoff-1.1 SIGNOFF_THREADS=$(SIGNOFF_CHAIN_THREADS)
+	$(SIGNOFF_BRANCH) signoff-1.2 SIGNOFF_THREADS=$(SIGNOFF_CHAIN_THREADS)
+	$(SIGNOFF_BRANCH) eco3-gds eco3-src
+	$(MAKE) --no-print-directory RELEASE=1.3 views
+
+signoff-chain: signoff-chain-views
+	$(SIGNOFF_BRANCH) signoff-1.3 SIGNOFF_THREADS=$(SIGNOFF_CHAIN_THREADS)
+
+signoff-grade-run:
+	$(SIGNOFF_BRANCH) signoff-2.0 SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) SIGNOFF_STEPS=run
+
+signoff-grade-own: signoff-grade-run signoff-chain-views
+	$(SIGNOFF_BRANCH) signoff-2.0 SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) SIGNOFF_STEPS=own
+
+signoff-lp-run:
+	$(SIGNOFF_BRANCH) signoff-1.4 SIGNOFF_THREADS=$(SIGNOFF_LP_THREADS) SIGNOFF_STEPS=run
+
+signoff-lp-own: signoff-lp-run signoff-chain-views
+	$(SIGNOFF_BRANCH) signoff-1.4 SIGNOFF_THREADS=$(SIGNOFF_LP_THREADS) SIGNOFF_STEPS=own
+
 # Sign off the release in hand
+# SIGNOFF_STEPS takes the sign-off runs (run), the own checks (own) or both. A failed run still leaves the own checks
+# to run, and the step then fails.
+SIGNOFF_STEPS ?= run own
+
 signoff-$(RELEASE): $(SYNTH_NETLIST) $(VIEWS_GDS) views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
-	echo "signoff: whole run of $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed=1; \
-	echo "signoff: power and IR at the functional workload"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
-	    --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).workload || failed=1; \
-	echo "signoff: the project's own checks"; \
-	$(OWN_CHECKS_ENV) signoff/own_checks.sh $(SIGNOFF_OWN_CHECKS) || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: every step passed or is listed in signoff/pending"
+	if [ -n "$(filter run,$(SIGNOFF_STEPS))" ]; then \
+	    echo "signoff: whole run of $(SIGNOFF_CONFIG)"; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed=1; \
+	    echo "signoff: power and IR at the functional workload"; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
+	        --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).workload || failed=1; \
+	fi; \
+	if [ -n "$(filter own,$(SIGNOFF_STEPS))" ]; then \
+	    echo "signoff: the project's own checks"; \
+	    $(OWN_CHECKS_ENV) signoff/own_checks.sh $(SIGNOFF_OWN_CHECKS) || failed=1; \
+	fi; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL in $(SIGNOFF_STEPS) of release $(RELEASE)"; exit 1; fi; \
+	echo "signoff: release $(RELEASE), $(SIGNOFF_STEPS): every step passed or is listed in signoff/pending"
 
 # Build an ECO to its GDS, then sign it off in a make of its release, which reads the ECO's sources as it starts
 ifeq ($(RELEASE),1.0)
