@@ -130,7 +130,7 @@ check-spares-bad: $(foreach fault,$(SPARES_FAULTS),$(SPARES_DIR)/bad_$(fault).de
 	@$(call spares_expect,revision,revision bit 0 is driven by u_revision_0)
 	@$(call spares_expect,revision,the revision ties read)
 	@$(call spares_run,pair)
-	@$(call spares_expect,pair,revision bit 1: u_revision_1.u_high stands 30.[0-9]* um from u_revision_1.u_low)
+	@$(call spares_expect,pair,revision bit 1: u_revision_1.u_high stands [0-9.]* um from u_revision_1.u_low$(comma) farther than)
 	@echo "check-spares-bad: each bad copy failed with its own message, as it must"
 
 else

@@ -212,6 +212,30 @@ table above. None of the draw fell in the logic that release 1.1 changed, which
 the ``relu`` and ``relu_resets`` runs and the equivalence proof of the ECO
 netlist hold instead.
 
+On the patched RTL of release 1.4, the default draw caught 28 of 30 and 16 of
+20 (lp-2). Three of its survivors are those of release 1.1 above. The other
+three fall in the clock gating, which no port shows, and the sign-off command
+runs its draw on the testbench alone, whose files may not reach inside the
+design:
+
+========================================= ========================================================
+Mutant                                    Answer
+========================================= ========================================================
+Layer-2 ring slot 1 collar's access held  ``make RELEASE=1.4 gate-checks`` fails: the collar's
+high in reset                             access must be low after a cycle of reset.
+Layer-1 weight collar's access stuck at 1 ``make RELEASE=1.4 gate-checks`` fails: the access must
+                                          follow its request, and the collar's request word
+                                          misses a load.
+Layer-1 MAC gate's ``stage_valid`` term   No check can see it. ``compute_busy`` and
+stuck at 0                                ``stage_last`` cover every cycle in which
+                                          ``stage_valid`` is high, so the gate opens in the same
+                                          cycles without the term.
+========================================= ========================================================
+
+Each of the first two was made by hand in every collar of a copy of the RTL,
+and all twelve runs under ``clock_gating_tb`` failed on it, while the locked
+testbench passes. The third, made by hand in every layer, passed all twelve.
+
 The reads of MBIST_STATUS after ``rst_n`` in the ``bist_fault`` and ``tap``
 runs cannot catch the collar mutant for the reason given. A copy of the RTL in
 which that collar keeps its fail bit through ``rst_n`` passes both runs, and so

@@ -22,26 +22,33 @@ $(GATE_CHECKS_FILES): $(BENCH_DIR)/p2/files.f $(SOURCE_DIR)tb/$(GATE_CHECKS_TOP)
 gate-checks: $(GATE_CHECKS_FILES)
 	$(call gate_loop,$<,$(GATE_CHECKS_RUNS),$(GATE_CHECKS_DIR)/logs)
 
-# Hold the MAC array's gate open in a copy of the RTL: the checks must fail between strips and while BIST runs.
+# Open the MAC array's gate in a copy of the RTL, once in every cycle and once while BIST runs: the checks must fail
+# between strips on the first copy and while BIST runs on the second.
 GATE_CHECKS_BAD_DIR = $(GATE_CHECKS_DIR)/bad
+GATE_CHECKS_MAC_ENABLE := compute_busy || stage_valid != 2'd0 || stage_last != 5'd0 || acc_done
+
 gate-checks-bad: $(GATE_CHECKS_FILES)
 	@mkdir -p $(GATE_CHECKS_BAD_DIR)
-	sed 's/\.enable      (compute_busy || stage_valid != 2.d0 || stage_last != 5.d0 || acc_done),/.enable      (1'"'"'b1),/' \
-	    $(SOURCE_DIR)rtl/conv_layer.v > $(GATE_CHECKS_BAD_DIR)/conv_layer.v
-	@! cmp -s $(SOURCE_DIR)rtl/conv_layer.v $(GATE_CHECKS_BAD_DIR)/conv_layer.v || \
-	    { echo "gate-checks-bad: the MAC gate's enable was not found in $(SOURCE_DIR)rtl/conv_layer.v"; exit 1; }
-	sed 's#^$(SOURCE_DIR)rtl/conv_layer.v$$#$(GATE_CHECKS_BAD_DIR)/conv_layer.v#' $< > $(GATE_CHECKS_BAD_DIR)/files.f
-	@grep -qx '$(GATE_CHECKS_BAD_DIR)/conv_layer.v' $(GATE_CHECKS_BAD_DIR)/files.f || \
-	    { echo "gate-checks-bad: the file list does not take the copy"; exit 1; }
-	@log=$(GATE_CHECKS_BAD_DIR)/bist_busy.log; \
-	$(call bench_run,$(GATE_CHECKS_BAD_DIR)/files.f,$(GATE_CHECKS_TOP),+test=bist_busy) > $$log 2>&1 || true; \
-	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "gate-checks-bad: FAIL the open MAC gate passed, see $$log"; exit 1; \
-	fi; \
-	for fault in "mac_clk toggled while BIST runs" "mac_clk toggled between strips"; do \
-	    grep -q "$$fault" $$log || { echo "gate-checks-bad: no failure for '$$fault', see $$log"; exit 1; }; \
-	done; \
-	echo "gate-checks-bad: the open MAC gate failed while BIST runs and between strips, as it must"
+	@grep -qF ".enable      ($(GATE_CHECKS_MAC_ENABLE))," $(SOURCE_DIR)rtl/conv_layer.v || \
+	    { echo "gate-checks-bad: FAIL the MAC gate's enable was not found in $(SOURCE_DIR)rtl/conv_layer.v"; exit 1; }
+	@for case in open bist; do \
+	    if [ $$case = open ]; then enable="1'b1"; fault="mac_clk toggled between strips"; \
+	    else enable="$(GATE_CHECKS_MAC_ENABLE) || bist_active"; fault="mac_clk toggled while BIST runs"; fi; \
+	    mkdir -p $(GATE_CHECKS_BAD_DIR)/$$case; \
+	    awk -v from=".enable      ($(GATE_CHECKS_MAC_ENABLE))," -v to=".enable      ($$enable)," \
+	        '{ at = index($$0, from); if (at) $$0 = substr($$0, 1, at - 1) to substr($$0, at + length(from)); print }' \
+	        $(SOURCE_DIR)rtl/conv_layer.v > $(GATE_CHECKS_BAD_DIR)/$$case/conv_layer.v; \
+	    sed 's#^$(SOURCE_DIR)rtl/conv_layer.v$$#$(GATE_CHECKS_BAD_DIR)/'$$case'/conv_layer.v#' $< > $(GATE_CHECKS_BAD_DIR)/$$case/files.f; \
+	    grep -qx '$(GATE_CHECKS_BAD_DIR)/'$$case'/conv_layer.v' $(GATE_CHECKS_BAD_DIR)/$$case/files.f || \
+	        { echo "gate-checks-bad: FAIL the file list of the $$case copy does not take it"; exit 1; }; \
+	    log=$(GATE_CHECKS_BAD_DIR)/$$case/bist_busy.log; \
+	    $(call bench_run,$(GATE_CHECKS_BAD_DIR)/$$case/files.f,$(GATE_CHECKS_TOP),+test=bist_busy) > $$log 2>&1 || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "gate-checks-bad: FAIL the $$case copy passed, see $$log"; exit 1; \
+	    fi; \
+	    grep -q "$$fault" $$log || { echo "gate-checks-bad: FAIL no '$$fault' on the $$case copy, see $$log"; exit 1; }; \
+	    echo "gate-checks-bad: the $$case copy failed with '$$fault', as it must"; \
+	done
 
 # Run each plusargs entry under the checks' top: $(call gate_loop,FILELIST,RUNS,LOGDIR)
 define gate_loop
