@@ -36,3 +36,22 @@ lp-route: lp-synth
 	$(MAKE) --no-print-directory RELEASE=1.4 route
 lp-flow: lp-synth
 	$(MAKE) --no-print-directory RELEASE=1.4 flow
+
+# Layout pictures of the final layout: the routed layout as release 1.0's, and the registers coloured by clock gate
+ifeq ($(RELEASE),1.4)
+.PHONY: lp-picture
+doc/images/layout_lp.png: $(FLOW_BUILD)/layout.png
+	mkdir -p doc/images
+	cp $< $@
+
+$(PICTURE_BUILD)/gates_lp.png: $(FLOW_BUILD)/11_final.odb flow/lib/gate_picture.py
+	@mkdir -p $(@D)
+	cd flow/lib && $(PICTURE_PYTHON) gate_picture.py --def $(CURDIR)/$(FLOW_BUILD)/$(FLOW_BLOCK).final.def \
+	    --lef $(PICTURE_LEFS) --out $(CURDIR)/$@
+
+doc/images/gates_lp.png: $(PICTURE_BUILD)/gates_lp.png
+	mkdir -p doc/images
+	cp $< $@
+
+lp-picture: doc/images/layout_lp.png doc/images/gates_lp.png
+endif
