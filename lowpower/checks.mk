@@ -51,3 +51,20 @@ place-power: $(FLOW_BUILD)/6_repair.odb
 	@test -s "$(POWER_ACTIVITY)" || { echo "place-power: POWER_ACTIVITY names no activity file"; exit 1; }
 	FLOW_POWER_MODE=$(or $(POWER_MODE),func) FLOW_POWER_ACTIVITY=$(POWER_ACTIVITY) \
 	    $(call pnr_run,flow/lib/power_estimate.tcl,$(FLOW_BUILD)/logs/power_estimate.log)
+
+# Worst clock gating checks of the final layout, on the last whole sign-off run's parasitics as make worst-paths does
+.PHONY: gate-paths
+GATE_PATHS_REPORTS := $(PATHS_DIR)/func.SS.gating_setup.rpt $(PATHS_DIR)/func.FF.gating_hold.rpt
+
+gate-paths:
+	@mkdir -p $(PATHS_DIR)
+	@status=0; \
+	for report in $(GATE_PATHS_REPORTS); do \
+	    set -- $$(basename $$report .rpt | tr '.' ' '); \
+	    corner=$$2; check=$${3#gating_}; \
+	    $(if $(RELEASE_SUFFIX),FLOW_BUILD=$(PATHS_DIR) )PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef \
+	        PATHS_MODE=$$1 PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_TO='*u_icg' PATHS_REPORT=$$report \
+	        $(PATHS_OPENROAD) checks/worst_paths.tcl > $${report%.rpt}.log 2>&1 || status=1; \
+	    grep "^worst_paths: .*\(FAIL\|worst slack\)" $${report%.rpt}.log || { echo "gate-paths: no result, see $${report%.rpt}.log"; status=1; }; \
+	done; \
+	exit $$status
