@@ -54,7 +54,7 @@ place-power: $(FLOW_BUILD)/6_repair.odb
 
 # Worst clock gating checks of the final layout, on the last whole sign-off run's parasitics as make worst-paths does
 .PHONY: gate-paths
-GATE_PATHS_REPORTS := $(PATHS_DIR)/func.SS.gating_setup.rpt $(PATHS_DIR)/func.FF.gating_hold.rpt
+GATE_PATHS_REPORTS = $(PATHS_DIR)/func.SS.gating_setup.rpt $(PATHS_DIR)/func.FF.gating_hold.rpt
 
 gate-paths:
 	@mkdir -p $(PATHS_DIR)
