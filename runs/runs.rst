@@ -38,6 +38,10 @@ grade-4   PASS (20)     +10.9 ps (20) 0 ps (20)    +7.1 ps   none       0       
 grade-5   PASS (21)     +10.9 ps (21) 0 ps (21)    +7.1 ps   none       0         16,342 um2
 grade-6   PASS (22)     +10.9 ps (22) 0 ps (22)    +7.1 ps   none       0         16,342 um2
 signoff-9 PASS (23)     +19.4 ps (23) 0 ps (23)    +7.6 ps   none       0         16,031 um2
+power-2   sign-off (24) not run       not run      not run   none       not run   16,031 um2
+lp-1      GDS (25)      +18.9 ps (5)  0 ps (5)     +8.1 ps   none       0         16,322 um2
+lp-2      sign-off (26) +22.0 ps (26) 0 ps (26)    +7.8 ps   none       0         16,171 um2
+lp-3      PASS (27)     +22.0 ps (27) 0 ps (27)    +7.8 ps   none       0         16,171 um2
 ========= ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
@@ -135,6 +139,23 @@ own check passed; and the release bars on the same build.
 35bb102. The row gives release 1.3's figures; releases 1.0 to 1.2 are in the
 record, and its release 2.0 step signed off grade-4's layout.
 
+(24) The sign-off power check alone on release 1.3's final layout, at both
+workloads, with the load fractions of the gated RTL's banks: 161.76 mW and
+65.05 mW.
+
+(25) Release 1.4, the low-power revision of the 1.41 GHz part: the trial
+placement and the first full pass to the GDS, with the sign-off power check on
+its final layout (133.99 mW and 43.83 mW). Its cell area is the flow's count.
+
+(26) Release 1.4's first whole sign-off run (``make signoff-1.4``) on lp-1's
+layout, which failed on the port buffer of ``trst_n`` and on the record's
+missing rows.
+
+(27) Release 1.4 with its port buffer stage: the whole sign-off run with
+``--record`` on a fresh checkout of commit 3f225f1, every mode at SS, TT and FF,
+with the functional workload's power run, the own checks and the release bars
+on the same build.
+
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
 run with ``--record`` that followed signoff-4, on the testbench that prints the
@@ -146,11 +167,12 @@ by eco1-1, and signoff-6 was held to them. Those of release 1.2
 (``hdc_engine_eco2``) were written by eco2-1, and signoff-7 was held to all
 three. Those of release 1.3 (``hdc_engine_eco3``) were written by eco3-1, and
 signoff-8 was held to all four. Those of release 2.0 (``hdc_engine_1600``) were
-written by grade-4.
+written by grade-4, and those of release 1.4 (``hdc_engine_lp``) by lp-3.
 
 Records of runs that are not flow runs: bench-1 (the P = 1 workload figure and
 the testbench clock), paths-1 (the worst paths of the signed-off layout) and
-ci-1 to ci-5 (the time of the CI run, ci-2 with release 1.1, ci-3 with
-release 1.2, ci-4 with release 1.3 and ci-5 with release 2.0) and views-1 (the
+ci-1 to ci-6 (the time of the CI run, ci-2 with release 1.1, ci-3 with
+release 1.2, ci-4 with release 1.3, ci-5 with release 2.0 and ci-6 with release
+1.4) and views-1 (the
 grade's timing models set for the port drivers). eco1-1, eco2-1 and eco3-1
 also hold the runs of their ECOs that failed on the way.
