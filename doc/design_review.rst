@@ -515,7 +515,8 @@ later the closure runs, and ci-6 the CI record.
      - minor
      - The tree report of release 1.4 lists the slew at every gate output at
        SS as well.
-     - the tree report of the release's closure run
+     - ``make RELEASE=1.4 gate-report`` on the final layout of lp-3: 49.0 ps
+       at most at SS
    * - DR-48
      - Balancing every leaf would undo the early macro clock tap of release
        1.x (DR-09). Each of the 2,042 macro inputs would then need about 63 ps
@@ -548,7 +549,8 @@ later the closure runs, and ci-6 the CI record.
      - minor
      - P = 1 and 3 run on the patched RTL, and P = 2 on the RTL and on the
        routed netlist.
-     - the release's own checks (``bench-p1``, ``bench-p3``, ``netsim``)
+     - the sign-off run's workload on the routed netlist at P = 2 (lp-3), and
+       the own checks ``bench-p1`` and ``bench-p3`` on the patched RTL
    * - DR-52
      - Revision 5 could be read by two netlists. Release 1.4 keeps part
        number 0x0DC0 with chains of its own, and a later metal fix on release

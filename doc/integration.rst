@@ -10,15 +10,32 @@ run signoff-3 and name that run. ``make engine-row`` and ``make clock-latency``
 measure them again on the final layout, the latter on the parasitics of the last
 whole sign-off run.
 
-Speed grades
-------------
+Grades and revisions
+--------------------
 
-The engine comes in two grades. Releases 1.0 to 1.3 run ``clk`` at 709 ps
+The engine comes in two grades. Releases 1.0 to 1.4 run ``clk`` at 709 ps
 (1.41 GHz), and release 2.0 runs it at 625 ps (1.6 GHz) at SS. The grade has
 the function, ports, registers and outline of release 1.3 and is pin-compatible
 with it, so either grade fits any slot of the row. A row clocked at 625 ps must
 hold the 1.6 GHz grade in every slot, and either grade can stand in a row
 clocked at 709 ps.
+
+Release 1.4 is revision 5 of the 1.41 GHz part. It has release 1.3's function,
+timing and test with its register banks clock-gated, and it supersedes release
+1.3 (revision 4) for that part. Its LEF is pin-compatible with release 1.3's:
+every pin has the same layer, shape and position, and the outline is the same,
+as ``make RELEASE=1.4 check-pins`` compares. Its netlist, SPEF, timing models
+and scan-chain definition are its own, from its own layout. The two revisions
+draw, at TT over the windows of the specification (Release 1.4):
+
+============================ ============================ ============================
+Workload                     Revision 4 (release 1.3)     Revision 5 (release 1.4)
+============================ ============================ ============================
+BIST                         161.8 mW (power-2)           134.0 mW (lp-3)
+Functional                   65.0 mW (power-2)            43.8 mW (lp-3)
+Engine row of eight, BIST    1.29 W                       1.07 W
+Engine row of eight, func    0.52 W                       0.35 W
+============================ ============================ ============================
 
 ============================ ============================ ============================
 View or figure               Release 1.3                  Release 2.0
@@ -369,6 +386,22 @@ Block drop at 1.25 times                         13.64 mV (1.95%)
 Left for chip grid, bumps and package, per rail  7.36 mV (1.05%)
 Current of one engine at 1.25 times              328 mA
 Current of the row of eight at 1.25 times        2.63 A
+================================================ ===================
+
+Release 1.4 draws less than release 1.3 at both workloads, so it leaves more
+for the chip. Its sign-off run lp-3 measured power and drop on its final
+layout, again an estimate.
+
+================================================ ===================
+Quantity, release 1.4 (lp-3)                     Value
+================================================ ===================
+Block power, BIST workload                       134.0 mW
+Block drop at that power, worst rail             9.27 mV (1.33%)
+Block power at 1.25 times                        167.5 mW
+Block drop at 1.25 times                         11.59 mV (1.66%)
+Left for chip grid, bumps and package, per rail  9.41 mV (1.34%)
+Current of one engine at 1.25 times              239 mA
+Current of the row of eight at 1.25 times        1.91 A
 ================================================ ===================
 
 Scan

@@ -1,6 +1,67 @@
 HDC engine release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a low-power revision of the 1.41 GHz engine, revision 5 of part
+0x0DC0. It has the function, pins, outline, timing and test of release 1.3, and
+gates the clocks of its register banks while they hold. ID reads 0x48444305 and
+IDCODE 0x50DC0001. It supersedes release 1.3 for the 1.41 GHz part, so release
+1.3 takes no further revision, and a later metal fix of this part goes onto
+release 1.4's spares as revision 6.
+
+Release 1.3 drew most of its logic power at the clock pins of free-running
+flops, more in BIST with the datapath idle than at full rate (power-2). Release
+1.4 adds 49 clock gates through the ``clock_gate`` wrapper, each enabled from
+registers: the MAC arrays, requantizers, crossbar words, weight, packing and
+descriptor registers of each layer, the residual unit's pixel, request,
+response, input and output registers, the stream input's beat and skid
+registers, and each of the 25 memory collars' request words. The stream
+handshake, refusal and status flops stay on the free clock, so ``s_axis_tready``
+is low throughout BIST as before. No latency or rate changes.
+
+================================ ====================== ======================
+Figure                           Release 1.3            Release 1.4
+================================ ====================== ======================
+Power, BIST workload             161.8 mW               133.99 mW (goal 140.0)
+Power, functional workload       65.0 mW                43.83 mW (at most 52.0)
+Setup at SS, hold at FF          +19.4 ps, +7.6 ps      +22.0 ps, +7.8 ps
+Static drop, BIST workload       1.36%                  1.33%
+Cells, synthesized and placed    91,102 and 107,012     88,754 and 106,991
+Scan-chain definition            release 1.2's chains   its own
+ID and IDCODE                    0x48444304, 0x40DC0001 0x48444305, 0x50DC0001
+LEF abstract                     376 pins               the same 376 pins
+================================ ====================== ======================
+
+The release is built from synthesis on release 1.3's sources with the patches
+in ``lowpower/``: the RTL patch holds the ID and the gates, and the testbench
+patch expects the new ID and IDCODE, prints the BIST power window, checks that
+``s_axis_tready`` stays low in BIST, and adds the clock gate checks under a
+second top, ``clock_gating_tb``. Its constraints are release 1.3's and its flow
+settings release 1.0's, with the pins of release 1.3, the bank gates on the
+tree's strong gate cell, the spare groups of release 1.2 and a port buffer
+stage after them. Its figures come from lp-3, the sign-off run on a fresh
+checkout of commit 3f225f1.
+
+.. image:: images/gates_lp.png
+   :width: 640
+   :alt: Release 1.4's registers coloured by the clock gate that clocks them, with the gates marked
+
+You build release 1.4's views, and read them back, with::
+
+   make lp-src
+   make RELEASE=1.4 views
+   make RELEASE=1.4 views-check
+
+They go to ``build/views-1.4``, with the same names as release 2.0's.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The whole ``make signoff`` of all six releases in one run has not been run. The
+README lists the weaknesses that remain.
+
 Release 2.0
 -----------
 
