@@ -401,7 +401,8 @@ OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_
 # it), the grade and release 1.4. Every layout stage keeps the thread count pinned in the flow, so that each build
 # gives its reference DEF, and only the sign-off command's threads are split between the branches, within the
 # memory that three whole runs at once may take. The grade's and release 1.4's own checks compare their pins with
-# release 1.3's abstract, so they wait for the chain to have written it.
+# release 1.3's abstract, so they wait for the chain to have written it. The branches' output is not held back, since
+# a branch runs for hours, so their lines interleave.
 SIGNOFF_DISK_GB ?= 60
 SIGNOFF_CHAIN_THREADS ?= 4
 SIGNOFF_GRADE_THREADS ?= 3
@@ -415,7 +416,7 @@ signoff:
 	fi; \
 	echo "signoff: $$free GB free, at least $(SIGNOFF_DISK_GB) GB needed"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=line signoff-branches; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-branches; status=$$?; \
 	echo "signoff: $$(( $$(date +%s) - start )) s in all"; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL in release 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0"; exit 1; fi; \
 	echo "signoff: every release passed or is listed in signoff/pending"
