@@ -399,15 +399,17 @@ OWN_CHECKS_ENV = OWN_CHECKS_LOGS=$(SIGNOFF_DIR)/checks$(RELEASE_SUFFIX) FIGURES_
 
 # The whole run goes in three branches side by side: the 1.x chain (release 1.0, then the ECOs 1.1, 1.2 and 1.3 on
 # it), the grade and release 1.4. Every layout stage keeps the thread count pinned in the flow, so that each build
-# gives its reference DEF, and only the sign-off command's threads are split between the branches, within the
-# memory that three whole runs at once may take. The grade's and release 1.4's own checks compare their pins with
-# release 1.3's abstract, so they wait for the chain to have written it. The branches' output is not held back, since
-# a branch runs for hours, so their lines interleave.
+# gives its reference DEF, and only the sign-off command's threads are split between the branches. Three whole
+# sign-off runs at once, at 4, 3 and 3 jobs, took 45.5 GB of the 47 and lost release 1.0's run to the memory, so a
+# sign-off run takes one of two slots first, at 4 jobs each. The grade's and release 1.4's own checks compare their
+# pins with release 1.3's abstract, so they wait for the chain to have written it. The branches' output is not held
+# back, since a branch runs for hours, so their lines interleave.
 SIGNOFF_DISK_GB ?= 60
+SIGNOFF_SLOTS ?= 2
 SIGNOFF_CHAIN_THREADS ?= 4
-SIGNOFF_GRADE_THREADS ?= 3
-SIGNOFF_LP_THREADS ?= 3
-SIGNOFF_BRANCH = $(MAKE) --no-print-directory RELEASE=1.0
+SIGNOFF_GRADE_THREADS ?= 4
+SIGNOFF_LP_THREADS ?= 4
+SIGNOFF_BRANCH = $(MAKE) --no-print-directory RELEASE=1.0 SIGNOFF_SLOT="signoff/slots.sh $(SIGNOFF_SLOTS) $(SIGNOFF_DIR)/slots"
 
 signoff:
 	@free=$$(df -BG --output=avail . | tail -n 1 | tr -dc '0-9'); \
@@ -447,17 +449,18 @@ signoff-lp-own: signoff-lp-run signoff-chain-views
 
 # Sign off the release in hand
 # SIGNOFF_STEPS takes the sign-off runs (run), the own checks (own) or both. A failed run still leaves the own checks
-# to run, and the step then fails.
+# to run, and the step then fails. SIGNOFF_SLOT, where make signoff sets it, makes each run wait for a free slot.
 SIGNOFF_STEPS ?= run own
+SIGNOFF_SLOT ?=
 
 signoff-$(RELEASE): $(SYNTH_NETLIST) $(VIEWS_GDS) views
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	if [ -n "$(filter run,$(SIGNOFF_STEPS))" ]; then \
 	    echo "signoff: whole run of $(SIGNOFF_CONFIG)"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed=1; \
+	    $(SIGNOFF_SLOT) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed=1; \
 	    echo "signoff: power and IR at the functional workload"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
+	    $(SIGNOFF_SLOT) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only power,ir -D workload=workload \
 	        --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).workload || failed=1; \
 	fi; \
 	if [ -n "$(filter own,$(SIGNOFF_STEPS))" ]; then \
