@@ -4,45 +4,46 @@ HDC engine runs
 Each row is one run of the flow on the full engine. WNS and TNS are setup slack
 at SS in the functional mode unless a note says otherwise.
 
-========= ============= ============= ============ ========= ========== ========= ==========
-Run       Stage reached WNS           TNS          Hold      Overflow   DRC       Cell area
-========= ============= ============= ============ ========= ========== ========= ==========
-synth-1   synthesized   -103.4 ps (2) -30.9 ns (2) not timed not placed not run   12,755 um2
-place-1   placed        +21.3 ps (1)  0 ps (1)     not run   not routed not run   14,948 um2
-place-2   placed        -0.35 ps      -0.36 ps     not run   not routed not run   14,937 um2
-place-3   placed        -19.2 ps      -38.5 ps     not run   not routed not run   14,960 um2
-place-4   placed        +39.9 ps      0 ps         not run   not routed not run   15,232 um2
-clock-1   clock tree    -52.9 ps (3)  -1.37 ns (3) +6.6 ps   not routed not run   15,621 um2
-route-1   global route  +26.8 ps (3)  0 ps (3)     +7.9 ps   3 (4)      not run   15,856 um2
-route-2   GDS           +17.6 ps (5)  0 ps (5)     +6.5 ps   none       0         15,880 um2
-route-3   GDS           +25.6 ps (5)  0 ps (5)     +7.8 ps   none       0         15,915 um2
-eco-1     ECO (6)       +27.1 ps (5)  0 ps (5)     +14.1 ps  none       0         16,093 um2
-route-4   GDS           +26.6 ps (5)  0 ps (5)     +7.7 ps   none       0         15,920 um2
-sdc-1     sign-off (8)  +23.5 ps (8)  0 ps (8)     -42.8 ps  none       not run   15,880 um2
-power-1   sign-off (9)  not run       not run      not run   none       not run   15,880 um2
-signoff-1 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-signoff-2 sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-signoff-3 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-signoff-4 PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-signoff-5 PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
-eco1-1    PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
-signoff-6 PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0         15,807 um2
-eco2-1    PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0         16,031 um2
-signoff-7 PASS (14)     +19.4 ps (14) 0 ps (14)    +7.6 ps   none       0         16,031 um2
-eco3-1    PASS (15)     +19.4 ps (15) 0 ps (15)    +7.6 ps   none       0         16,031 um2
-signoff-8 PASS (16)     +19.4 ps (16) 0 ps (16)    +7.6 ps   none       0         16,031 um2
-grade-1   placed (17)   -93.4 ps (1)  -14.57 ns    not run   not routed not run   15,068 um2
-grade-2   sign-off (18) +10.8 ps (5)  0 ps (5)     +7.9 ps   none       0         16,117 um2
-grade-3   GDS (19)      +9.1 ps (5)   0 ps (5)     +8.4 ps   none       0         16,493 um2
-grade-4   PASS (20)     +10.9 ps (20) 0 ps (20)    +7.1 ps   none       0         16,342 um2
-grade-5   PASS (21)     +10.9 ps (21) 0 ps (21)    +7.1 ps   none       0         16,342 um2
-grade-6   PASS (22)     +10.9 ps (22) 0 ps (22)    +7.1 ps   none       0         16,342 um2
-signoff-9 PASS (23)     +19.4 ps (23) 0 ps (23)    +7.6 ps   none       0         16,031 um2
-power-2   sign-off (24) not run       not run      not run   none       not run   16,031 um2
-lp-1      GDS (25)      +18.9 ps (5)  0 ps (5)     +8.1 ps   none       0         16,322 um2
-lp-2      sign-off (26) +22.0 ps (26) 0 ps (26)    +7.8 ps   none       0         16,171 um2
-lp-3      PASS (27)     +22.0 ps (27) 0 ps (27)    +7.8 ps   none       0         16,171 um2
-========= ============= ============= ============ ========= ========== ========= ==========
+========== ============= ============= ============ ========= ========== ========= ==========
+Run        Stage reached WNS           TNS          Hold      Overflow   DRC       Cell area
+========== ============= ============= ============ ========= ========== ========= ==========
+synth-1    synthesized   -103.4 ps (2) -30.9 ns (2) not timed not placed not run   12,755 um2
+place-1    placed        +21.3 ps (1)  0 ps (1)     not run   not routed not run   14,948 um2
+place-2    placed        -0.35 ps      -0.36 ps     not run   not routed not run   14,937 um2
+place-3    placed        -19.2 ps      -38.5 ps     not run   not routed not run   14,960 um2
+place-4    placed        +39.9 ps      0 ps         not run   not routed not run   15,232 um2
+clock-1    clock tree    -52.9 ps (3)  -1.37 ns (3) +6.6 ps   not routed not run   15,621 um2
+route-1    global route  +26.8 ps (3)  0 ps (3)     +7.9 ps   3 (4)      not run   15,856 um2
+route-2    GDS           +17.6 ps (5)  0 ps (5)     +6.5 ps   none       0         15,880 um2
+route-3    GDS           +25.6 ps (5)  0 ps (5)     +7.8 ps   none       0         15,915 um2
+eco-1      ECO (6)       +27.1 ps (5)  0 ps (5)     +14.1 ps  none       0         16,093 um2
+route-4    GDS           +26.6 ps (5)  0 ps (5)     +7.7 ps   none       0         15,920 um2
+sdc-1      sign-off (8)  +23.5 ps (8)  0 ps (8)     -42.8 ps  none       not run   15,880 um2
+power-1    sign-off (9)  not run       not run      not run   none       not run   15,880 um2
+signoff-1  sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-2  sign-off      +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-3  PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-4  PASS (10)     +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+signoff-5  PASS          +31.1 ps (7)  0 ps (7)     +7.6 ps   none       0         15,771 um2
+eco1-1     PASS (11)     +20.8 ps (11) 0 ps (11)    +7.6 ps   none       0         15,807 um2
+signoff-6  PASS (12)     +20.8 ps (12) 0 ps (12)    +7.6 ps   none       0         15,807 um2
+eco2-1     PASS (13)     +19.4 ps (13) 0 ps (13)    +7.6 ps   none       0         16,031 um2
+signoff-7  PASS (14)     +19.4 ps (14) 0 ps (14)    +7.6 ps   none       0         16,031 um2
+eco3-1     PASS (15)     +19.4 ps (15) 0 ps (15)    +7.6 ps   none       0         16,031 um2
+signoff-8  PASS (16)     +19.4 ps (16) 0 ps (16)    +7.6 ps   none       0         16,031 um2
+grade-1    placed (17)   -93.4 ps (1)  -14.57 ns    not run   not routed not run   15,068 um2
+grade-2    sign-off (18) +10.8 ps (5)  0 ps (5)     +7.9 ps   none       0         16,117 um2
+grade-3    GDS (19)      +9.1 ps (5)   0 ps (5)     +8.4 ps   none       0         16,493 um2
+grade-4    PASS (20)     +10.9 ps (20) 0 ps (20)    +7.1 ps   none       0         16,342 um2
+grade-5    PASS (21)     +10.9 ps (21) 0 ps (21)    +7.1 ps   none       0         16,342 um2
+grade-6    PASS (22)     +10.9 ps (22) 0 ps (22)    +7.1 ps   none       0         16,342 um2
+signoff-9  PASS (23)     +19.4 ps (23) 0 ps (23)    +7.6 ps   none       0         16,031 um2
+power-2    sign-off (24) not run       not run      not run   none       not run   16,031 um2
+lp-1       GDS (25)      +18.9 ps (5)  0 ps (5)     +8.1 ps   none       0         16,322 um2
+lp-2       sign-off (26) +22.0 ps (26) 0 ps (26)    +7.8 ps   none       0         16,171 um2
+lp-3       PASS (27)     +22.0 ps (27) 0 ps (27)    +7.8 ps   none       0         16,171 um2
+signoff-10 stopped (28)  not run       not run      not run   none       not run   not read
+========== ============= ============= ============ ========= ========== ========= ==========
 
 place-3 is the same flow on the next netlist, whose two misses start at
 ``s_axis_tvalid``. place-4 is the flow on the netlist that registers the input
@@ -155,6 +156,10 @@ missing rows.
 ``--record`` on a fresh checkout of commit 3f225f1, every mode at SS, TT and FF,
 with the functional workload's power run, the own checks and the release bars
 on the same build.
+
+(28) ``make signoff`` of all six releases on a fresh checkout of commit
+fcebe23, stopped at 25 minutes after the memory ran out with three whole
+sign-off runs at once and release 1.0's run was stopped by the kernel.
 
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only
