@@ -159,7 +159,9 @@ on the same build.
 
 (28) ``make signoff`` of all six releases on a fresh checkout of commit
 fcebe23, stopped at 25 minutes after the memory ran out with three whole
-sign-off runs at once and release 1.0's run was stopped by the kernel.
+sign-off runs at once and release 1.0's run was stopped by the kernel; then on
+commit baaa626 with two sign-off runs at a time, stopped at 28.7 minutes with
+35.1 GB at most in use and no check failed.
 
 The sign-off command writes ``runs/signoff.csv`` with ``--record`` and holds
 later whole runs to it within 2%. The file was last written by the bench-only

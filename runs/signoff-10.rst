@@ -1,5 +1,5 @@
-signoff-10: the first whole run of six releases, stopped on memory
-==================================================================
+signoff-10: the whole run of six releases, stopped on memory and then on time
+=============================================================================
 
 ``make signoff`` ran on a fresh checkout of commit fcebe23 with an empty home
 folder, with 86 GB free on the disk. It ran the three branches side by side as
@@ -34,5 +34,16 @@ and release 1.4's 73 minutes with its views (lp-2). With two slots, the chain's
 four runs and the other two releases' runs overlap two at a time, so the whole
 should end near the chain's length.
 
-The run with the slots has not been made, so neither its memory nor its length
-is measured, and no release was signed off in this run.
+A second ``make signoff``, with the slots, then ran on a fresh checkout of
+commit baaa626 for 28.7 minutes and was stopped, because it could not end
+within the session. Release 1.0's and release 1.4's sign-off runs took the two
+slots and the grade's waited for one. The memory in use peaked at 35.1 GB, at
+13.5 minutes, against the estimate of about 33 GB for the two runs alone. By the
+stop, the two runs had passed every check that they had reached (lock, size,
+placement, structure, design, bench, coverage, equivalence, rtl, grid, lvs,
+crossings and macros in both, and parasitics, electrical, slack, corners, power
+and IR in one), and none had failed.
+
+Neither run was taken to its end, so the whole run's length and its peak over
+its later checks are not measured, and no release was signed off in this
+record.
